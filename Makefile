@@ -77,19 +77,24 @@ $(eval $(call openroad_stage,$(1),pdn,7_pdn.odb,6_taps.odb,flow/$(1)/pdn.tcl $(2
 $(eval $(call openroad_stage,$(1),gplace,8_gplace.odb,7_pdn.odb,))
 $(eval $(call openroad_stage,$(1),dplace,9_dplace.odb,8_gplace.odb,))
 $(eval $(call openroad_stage,$(1),report,placed_timing_$(MODE).rpt,9_dplace.odb,))
+$(eval $(call openroad_stage,$(1),stitch,10_stitch.odb,9_dplace.odb,))
+$(eval $(call openroad_stage,$(1),cts,11_cts.odb,10_stitch.odb,flow/$(1)/clock.tcl))
+$(eval $(call openroad_stage,$(1),grt,12_grt.odb,11_cts.odb,))
+$(eval $(call openroad_stage,$(1),route,13_route.odb,12_grt.odb,))
+$(eval $(call openroad_stage,$(1),final,final.odb,13_route.odb,))
 $(1)-place: $(1)-dplace $(1)-report
 .PHONY: $(1)-place
 endef
 $(eval $(call level_rules,lane,))
-$(eval $(call level_rules,top,flow/bumps.csv))
+$(eval $(call level_rules,top,flow/bumps.csv constraints/pcl_top.upf))
 
 # LANE ABSTRACT
 # One session a view: with several corners loaded, a view takes the slow corner's clock-to-output.
-$(LANE_OUT)/views/pcl_lane.lef: $(call hashed,$(LANE_OUT),flow/stages/abstract.tcl $(lane_FILES) $(LANE_OUT)/9_dplace.odb)
+$(LANE_OUT)/views/pcl_lane.lef: $(call hashed,$(LANE_OUT),flow/stages/abstract.tcl $(lane_FILES) $(LANE_OUT)/final.odb)
 	@echo "lane: abstract"
 	@LEVEL=lane OUT=$(LANE_OUT) VIEW=lef $(OPENROAD) flow/stages/abstract.tcl > $(LANE_OUT)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(LANE_OUT)/logs/abstract_lef.log; exit 1; }
-$(LANE_OUT)/views/pcl_lane_%.lib: $(call hashed,$(LANE_OUT),flow/stages/abstract.tcl $(lane_FILES) $(LANE_OUT)/9_dplace.odb)
+$(LANE_OUT)/views/pcl_lane_%.lib: $(call hashed,$(LANE_OUT),flow/stages/abstract.tcl $(lane_FILES) $(LANE_OUT)/final.odb)
 	@echo "lane: timing view $*"
 	@LEVEL=lane OUT=$(LANE_OUT) VIEW=$* $(OPENROAD) flow/stages/abstract.tcl > $(LANE_OUT)/logs/abstract_$*.log 2>&1 \
 	  || { grep -v STA-1212 $(LANE_OUT)/logs/abstract_$*.log | tail -20; exit 1; }
@@ -171,11 +176,92 @@ bump-map: $(TOP_OUT)/4_macros.odb
 	OUT=$(TOP_OUT) $(OPENROAD) scripts/bump_map.tcl > $(TOP_OUT)/logs/bump_map.log
 .PHONY: pin-tables bump-map
 
-# LATER STAGES
-LATER = cts route final gds signoff
-$(foreach level,lane top,$(foreach stage,$(LATER),$(level)-$(stage))):
-	@echo "$@: not built yet"; exit 1
-.PHONY: $(foreach level,lane top,$(foreach stage,$(LATER),$(level)-$(stage)))
+# GDS
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH = --lyt $(ASAP7)/KLayout/asap7.lyt --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef
+GDS_LEFS = $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_2048x39.lef
+GDS_CELLS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The final stage writes the DEF beside its database.
+$(LANE_OUT)/final.def: $(LANE_OUT)/final.odb ;
+$(TOP_OUT)/final.def: $(TOP_OUT)/final.odb ;
+
+$(LANE_OUT)/final.gds: $(call hashed,$(LANE_OUT),scripts/stream_gds.py $(LANE_OUT)/final.def)
+	@mkdir -p $(LANE_OUT)/logs
+	@echo "lane: gds"
+	@$(GDS_PYTHON) scripts/stream_gds.py --def $(LANE_OUT)/final.def --design pcl_lane $(GDS_TECH) \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --out $@ > $(LANE_OUT)/logs/gds.log 2>&1 \
+	  || { grep -v "^Warning: DEF UNITS" $(LANE_OUT)/logs/gds.log | tail -20; exit 1; }
+lane-gds: $(LANE_OUT)/final.gds
+
+# The lane's abstract places the four copies, and the lane's own GDS fills them.
+$(TOP_OUT)/final.gds: $(call hashed,$(TOP_OUT),scripts/stream_gds.py $(TOP_OUT)/final.def $(LANE_OUT)/views/pcl_lane.lef $(LANE_OUT)/final.gds)
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "top: gds"
+	@$(GDS_PYTHON) scripts/stream_gds.py --def $(TOP_OUT)/final.def --design pcl_top $(GDS_TECH) \
+	  --lef $(GDS_LEFS) $(LANE_OUT)/views/pcl_lane.lef --gds $(GDS_CELLS) $(LANE_OUT)/final.gds \
+	  --out $@ > $(TOP_OUT)/logs/gds.log 2>&1 \
+	  || { grep -v "^Warning: DEF UNITS" $(TOP_OUT)/logs/gds.log | tail -20; exit 1; }
+top-gds: $(TOP_OUT)/final.gds
+.PHONY: lane-gds top-gds
+
+# Each case under tests/cases/stream_* is a small routed DEF. Its first line names the item on which
+# streaming must fail, or 'pass'.
+STREAM_CASES = $(wildcard tests/cases/stream_*.def)
+STREAM_OUT ?= build/stream-cases
+check-gds-fails: $(LANE_OUT)/views/pcl_lane.lef
+	@test -n "$(STREAM_CASES)"
+	@mkdir -p $(STREAM_OUT)
+	@for case in $(STREAM_CASES); do \
+	  item=$$(head -1 $$case | sed -n 's/^# \([a-z_]*\):.*/\1/p'); \
+	  name=$$(basename $$case .def); \
+	  $(GDS_PYTHON) scripts/stream_gds.py --def $$case --design pcl_stream_case $(GDS_TECH) \
+	    --lef $(GDS_LEFS) $(LANE_OUT)/views/pcl_lane.lef --gds $(GDS_CELLS) \
+	    --out $(STREAM_OUT)/$$name.gds > $(STREAM_OUT)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ "$$item" = pass ]; then \
+	    [ $$status = 0 ] || { echo "stream_gds failed on $$case"; tail -5 $(STREAM_OUT)/$$name.log; exit 1; }; \
+	    echo "$$case: passed"; \
+	  else \
+	    [ $$status != 0 ] || { echo "stream_gds passed on $$case"; exit 1; }; \
+	    grep -q "FAIL $$item:" $(STREAM_OUT)/$$name.log || { echo "stream_gds did not fail $$item on $$case"; tail -5 $(STREAM_OUT)/$$name.log; exit 1; }; \
+	    grep -h "FAIL" $(STREAM_OUT)/$$name.log; \
+	  fi; \
+	done
+	@echo "stream_gds failed each spoiled case on the item it names, and passed the rest"
+.PHONY: check-gds-fails
+
+# HAND-OFF VIEWS
+# What chip integration takes: per level the GDS, netlist, SPEF and SDC, the lane's abstract and
+# Liberty, the UPF, the bump map and the pin order.
+HANDOFF ?= build/handoff
+handoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds $(LANE_VIEWS)
+	@mkdir -p $(HANDOFF)/pcl_lane $(HANDOFF)/pcl_top
+	cp $(LANE_OUT)/final.gds $(HANDOFF)/pcl_lane/pcl_lane.gds
+	cp $(LANE_OUT)/final.v $(HANDOFF)/pcl_lane/pcl_lane.v
+	cp $(LANE_OUT)/final.spef $(HANDOFF)/pcl_lane/pcl_lane.spef
+	cp $(LANE_VIEWS) constraints/pcl_lane.sdc flow/pins/pcl_lane.pins $(HANDOFF)/pcl_lane/
+	cp $(TOP_OUT)/final.gds $(HANDOFF)/pcl_top/pcl_top.gds
+	cp $(TOP_OUT)/final.v $(HANDOFF)/pcl_top/pcl_top.v
+	cp $(TOP_OUT)/final.spef $(HANDOFF)/pcl_top/pcl_top.spef
+	cp constraints/pcl_top.sdc constraints/pcl_top.upf flow/pins/pcl_top.pins flow/bumps.csv $(HANDOFF)/pcl_top/
+	@ls -l $(HANDOFF)/pcl_lane $(HANDOFF)/pcl_top
+.PHONY: handoff
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level (the lane first, since
+# the top's run reads the lane's), and the project's own checks. RECORD=--record renews runs/signoff.csv.
+RECORD ?=
+signoff-lane: $(LANE_OUT)/final.gds $(LANE_OUT)/final.odb
+	@mkdir -p build/logs
+	signoff run signoff/pcl_lane.toml $(RECORD) > build/logs/signoff_pcl_lane.log 2>&1; tail -n 30 build/logs/signoff_pcl_lane.log
+signoff-top: $(TOP_OUT)/final.gds $(TOP_OUT)/final.odb signoff-lane
+	@mkdir -p build/logs
+	signoff run signoff/pcl_top.toml $(RECORD) > build/logs/signoff_pcl_top.log 2>&1; tail -n 30 build/logs/signoff_pcl_top.log
+signoff: signoff-top own-checks
+.PHONY: signoff signoff-lane signoff-top
 
 # TEST COMMAND
 # What CI runs: the function checks and mutants at both levels, the lane through placement with its

@@ -118,18 +118,22 @@ proc read_physical {} {
   foreach lef $block_lefs { read_lef $lef }
 }
 
-proc read_views {corner} {
+# Stages repair at the slow and the fast corner together, as sign-off times both.
+proc read_views {{corners {slow fast}}} {
   global macros
   suppress_message STA 1212
-  foreach lib [corner_libs $corner] { read_liberty $lib }
-  foreach lib [macro_libs $macros] { read_liberty $lib }
-  foreach lib [block_libs $corner] { read_liberty $lib }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] [macro_libs $macros] [block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 proc open_stage {name} {
   global out sdc
   read_db $out/$name.odb
-  read_views slow
+  read_views
   read_sdc $sdc
   set_asap7_rc
 }
@@ -137,4 +141,13 @@ proc open_stage {name} {
 proc save_stage {name} {
   global out
   write_db $out/$name.odb
+}
+
+# FLOW-ONLY TEST TIMING
+# Sign-off holds scan_en by case analysis in each mode, so nothing in the flow would repair the shift
+# paths or buffer the enable's net. Inside the flow the enable is left free and its own paths are
+# not timed, so that repair sees every SI pin for hold and the enable's net for slew and fanout.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }

@@ -68,8 +68,8 @@ mkdir -p build/ci build/signoff-ci
 
 step model python3 model/gen_cases.py --check
 step cases-current cases_current
-step lane-function signoff_only pcl_lane lock,design,bench,mutants function
-step top-function signoff_only pcl_top lock,design,bench,mutants function
+step lane-function signoff_only pcl_lane lock,design,bench,coverage,mutants function
+step top-function signoff_only pcl_top lock,design,bench,coverage,mutants function
 step lane-flow make THREADS="$threads" ci-flow
 step lane-early signoff_early pcl_lane build/lane/9_dplace.odb
 step top-synth make THREADS="$threads" top-synth

@@ -67,3 +67,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# LOCK-UP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain changes from pclk to core_clk flops through a lock-up latch open while pclk is low"

@@ -35,7 +35,8 @@ foreach {pin net} $sram_clocks {
 # Port budgets follow the tree, so the SDC is read again once it is built.
 set ::clock_tree_built 1
 read_sdc $sdc
+free_scan_enable
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin 20
 detailed_placement
 global_connect

@@ -28,9 +28,9 @@ set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 
 foreach {column x orientation} [list $west_column $core_left MY $east_column [expr {$core_right - $sram_width}] R0] {
-  set y $core_top
+  set y [expr {$core_top + $sram_gap}]
   foreach slot $column {
-    set y [expr {$y - $sram_height}]
+    set y [expr {$y - $sram_gap - $sram_height}]
     set inst [dict get $srams $slot]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
@@ -40,7 +40,7 @@ foreach {column x orientation} [list $west_column $core_left MY $east_column [ex
 # SRAM PIN CHANNELS
 # Soft blockages in front of each column's pins keep global placement from packing the pin access;
 # repair buffers may still go there.
-set column_bottom [expr {round(($core_top - 4 * $sram_height) * $dbu)}]
+set column_bottom [expr {round(($core_top - 4 * $sram_height - 3 * $sram_gap) * $dbu)}]
 set column_top [expr {round($core_top * $dbu)}]
 set channel [expr {round($sram_pin_channel * $dbu)}]
 set west_edge [expr {round(($core_left + $sram_width) * $dbu)}]

@@ -35,6 +35,9 @@ set width_step 0.432
 set west_column {{0 node} {0 list} {1 list} {1 node}}
 set east_column {{2 node} {2 list} {3 list} {3 node}}
 set sram_pin_channel 2.16
+# Abutted SRAMs left the router a spacing error at the pin next to each shared edge. The gap is a
+# whole number of M4 tracks, so that every SRAM keeps its pins on track.
+set sram_gap 0.96
 
 # POWER GRID
 set rail_pitch 0.54

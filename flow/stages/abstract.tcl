@@ -6,7 +6,7 @@ source flow/$level/setup.tcl
 set_thread_count $threads
 file mkdir $out/views
 
-read_db $out/9_dplace.odb
+read_db $out/final.odb
 
 # ABSTRACT
 # The abstract blocks every routing layer of the lane except the reserved M6 tracks and the supply
@@ -52,14 +52,12 @@ if {$view eq "lef"} {
 }
 
 # TIMING VIEW
-# One corner a session, from the SDC without driving cells. Until the tree is built the view has
-# ideal clocks and placement parasitics, so its figures are estimates.
+# One corner a session, from the SDC without driving cells, with the routed lane's parasitics and
+# its clock tree.
 set corner [lindex [dict keys [dict filter $corner_tags value $view]] 0]
 read_views $corner
 set ::sdc_for_views 1
+set ::clock_tree_built 1
 read_sdc $sdc
-set_asap7_rc
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+read_spef $out/final.spef
 write_timing_model -library_name ${design}_$view $out/views/${design}_$view.lib

@@ -20,6 +20,7 @@ if {[file exists flow/$level/place.tcl]} {
 }
 
 # DESIGN REPAIR
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 

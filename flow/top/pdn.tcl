@@ -2,10 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SUPPLIES
-# Lanes 2 and 3 take their VDD pin from the switched rail; every other cell and block is on VDD.
-# A later rule does not override an earlier one, so the VDD rule leaves the two lanes out.
-add_global_connection -net VDD -inst_pattern {^(?!u_lane[23]$).*} -pin_pattern {^VDD$} -power
-add_global_connection -net VDD_SW -inst_pattern {^u_lane[23]$} -pin_pattern {^VDD$} -power
+# The switched domain's instances (lanes 2 and 3) take their VDD pin from VDD_SW; every other cell
+# and block is on VDD. A later rule does not override an earlier one, so the VDD rule leaves them out.
+set switched [join [dict get [upf_domains $upf] PD_LANE_SW] |]
+add_global_connection -net VDD -inst_pattern "^(?!($switched)\$).*" -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern "^($switched)\$" -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW

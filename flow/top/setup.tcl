@@ -39,6 +39,37 @@ set macro_row_halo {4.4 0.54}
 
 # POWER GRID
 set supply_nets {VDD VSS VDD_SW}
+set upf constraints/pcl_top.upf
+
+# UPF DOMAINS
+# Each domain is read from one create_power_domain line with a plain -elements list. Any other form
+# stops the stage, so that a domain is never read short.
+proc upf_domains {path} {
+  set domains [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*create_power_domain\M} $line]} {
+      continue
+    }
+    if {![regexp {^\s*create_power_domain\s+(\w+)\s+-elements\s+\{([\w./ ]*)\}\s*$} $line -> name elements]} {
+      error "upf: no one-line create_power_domain with a plain -elements list: $line"
+    }
+    if {[dict exists $domains $name]} {
+      error "upf: $name is created twice"
+    }
+    foreach element $elements {
+      if {$element ne "." && [[ord::get_db_block] findInst $element] eq "NULL"} {
+        error "upf: $name names $element, which is no instance of the block"
+      }
+    }
+    dict set domains $name $elements
+  }
+  close $file
+  if {[dict size $domains] == 0} {
+    error "upf: $path creates no power domain"
+  }
+  return $domains
+}
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}

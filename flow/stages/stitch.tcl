@@ -1,0 +1,228 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/common.tcl
+source flow/$level/setup.tcl
+set_thread_count $threads
+open_stage 9_dplace
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 8
+
+# CLOCK OF A FLOP
+# Before the tree a clock pin is on its port's net, or behind one clock gate.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  error "stitch: no clock port behind [[$iterm getInst] getName]"
+}
+
+# CHAIN UNITS
+# A synchroniser's two stages stay together, first stage ahead, so that the first stage feeds only
+# its own second stage and no chain ends on it.
+set units [dict create]
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[regexp {^(.*/)stage2\$} $name]} {
+    lappend second_stages $inst
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  dict lappend units $clock [list $x $y [list $inst]]
+}
+foreach inst $second_stages {
+  regexp {^(.*/)stage2\$} [$inst getName] -> prefix
+  set found 0
+  foreach clock [dict keys $units] {
+    set list [dict get $units $clock]
+    for {set i 0} {$i < [llength $list]} {incr i} {
+      lassign [lindex $list $i] x y members
+      if {[string match "${prefix}stage1\$*" [[lindex $members 0] getName]]} {
+        lset list $i [list $x $y [concat $members [list $inst]]]
+        dict set units $clock $list
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {!$found} { error "stitch: no first stage for [$inst getName]" }
+}
+
+# ORDER BY LOCATION
+# Units are cut into vertical strips of equal count, one a chain. Each chain runs north along the
+# west half of its strip and back south along the east half, so that it starts and ends near the
+# scan pins on the south edge.
+proc order_chains {unit_list count} {
+  set sorted [lsort -integer -index 0 $unit_list]
+  set total [llength $sorted]
+  set result {}
+  for {set k 0} {$k < $count} {incr k} {
+    set strip [lrange $sorted [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set members {}
+    foreach unit [concat $west $east] {
+      lappend members {*}[lindex $unit 2]
+    }
+    lappend result $members
+  }
+  return $result
+}
+
+# CHAIN ENDS
+# A scan port's net, or the net behind the buffer that the flow put at the port.
+proc inside_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "input*" [$inst getName]] && [$iterm isInputSignal]} {
+      return [[$inst findITerm Y] getNet]
+    }
+    if {[string match "output*" [$inst getName]] && [$iterm isOutputSignal]} {
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Drives a scan output from a chain's last element: the port's buffer input, or the port itself.
+proc drive_port {port source_net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "output*" [$inst getName]] && [$iterm isOutputSignal]} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $source_net
+      return
+    }
+  }
+  $bterm disconnect
+  $bterm connect $source_net
+}
+
+# STITCH
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set chain_file [open $out/scan_chains.txt w]
+set clocks [lsort [dict keys $units]]
+if {$level eq "top"} {
+  if {$clocks ne {core_clk pclk}} { error "stitch: top clocks are $clocks" }
+  set pclk_chains [order_chains [dict get $units pclk] $chains]
+  set core_chains [order_chains [dict get $units core_clk] $chains]
+} else {
+  if {$clocks ne {core_clk}} { error "stitch: lane clocks are $clocks" }
+  set core_chains [order_chains [dict get $units core_clk] $chains]
+}
+
+set flops 0
+set lockups 0
+for {set k 0} {$k < $chains} {incr k} {
+  set previous [inside_net "scan_in\[$k\]"]
+  set index 0
+  set segments [list [lindex $core_chains $k]]
+  if {$level eq "top"} {
+    set segments [list [lindex $pclk_chains $k] [lindex $core_chains $k]]
+  }
+  foreach segment $segments {
+    if {$index > 0} {
+      # Lock-up latch from the pclk segment to the core_clk segment. It is open while pclk is low,
+      # so the core_clk flop after it takes the bit half a shift period late, whatever the skew
+      # between the two clock pins.
+      set last [$block findInst $last_name]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous
+      set previous [output_net $latch Q]
+      puts $chain_file "$k $index scan_lockup_$k latch"
+      incr index
+      incr lockups
+    }
+    foreach inst $segment {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $inst QN]
+      set last_name [$inst getName]
+      puts $chain_file "$k $index [$inst getName] flop"
+      incr index
+      incr flops
+    }
+  }
+
+  # The top's chain k goes on through chain k of each lane in turn; the RTL joins the lanes.
+  if {$level eq "top"} {
+    set lane_in [[$block findInst u_lane0] findITerm "scan_in\[$k\]"]
+    $lane_in disconnect
+    $lane_in connect $previous
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+      puts $chain_file "$k $index $lane lane"
+      incr index
+    }
+  } else {
+    drive_port "scan_out\[$k\]" $previous
+  }
+}
+close $chain_file
+puts "stitch: $flops flops and $lockups lock-up latches in $chains chains"
+
+# Every flop must be on a chain.
+set loose 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net eq [[$inst findITerm QN] getNet]} { incr loose }
+}
+if {$loose} { error "stitch: $loose flops still shift into themselves" }
+
+# Ties and nets left without loads by the stitching
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { lappend ties [$iterm getInst] }
+  }
+  if {$loads == 0 && [llength $ties]} {
+    foreach tie $ties { odb::dbInst_destroy $tie }
+    odb::dbNet_destroy $net
+  }
+}
+
+# REPAIR AND LEGALIZE
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+save_stage 10_stitch
