@@ -162,12 +162,14 @@ check-floorplan-fails: $(LANE_OUT)/9_dplace.odb
 .PHONY: lane-check-floorplan top-check-floorplan check-floorplan-fails floorplan-check floorplan-check-bad
 
 # CI
-# The lane through detailed placement (global placement and legalization), with its checks.
-ci-flow: $(LANE_OUT)/9_dplace.odb
+# The lane through detailed placement and scan stitching, with its checks.
+ci-flow: $(LANE_OUT)/10_stitch.odb
 	@$(MAKE) --no-print-directory lane-checks-9_dplace
 	@$(MAKE) --no-print-directory checks-fail
 	@$(MAKE) --no-print-directory lane-check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fails
+	@$(MAKE) --no-print-directory lane-check-chains
+	@$(MAKE) --no-print-directory check-chains-fails
 
 # GENERATED TABLES
 pin-tables:
@@ -232,6 +234,108 @@ check-gds-fails: $(LANE_OUT)/views/pcl_lane.lef
 	done
 	@echo "stream_gds failed each spoiled case on the item it names, and passed the rest"
 .PHONY: check-gds-fails
+
+# OWN CHECKS
+# Each check prints one PASS or FAIL line and fails its target on FAIL. Inputs are the whole sign-off
+# runs and the final databases. Any input can be set on the command line, for example
+# make flat-timing TOP_NETLIST=... LANE_NETLIST=... TOP_SPEF=none LANE_SPEF=none CLOCK_TREE_BUILT=0.
+TOP_RUN ?= build/signoff/pcl_top
+LANE_RUN ?= build/signoff/pcl_lane
+CLOCK_STAGE ?= final
+FLAT_JOBS ?= 3
+CHECKS_OUT ?= build/checks
+
+flat-timing:
+	@TOP_RUN=$(TOP_RUN) LANE_RUN=$(LANE_RUN) JOBS=$(FLAT_JOBS) REPORT_DIR=$(CHECKS_OUT)/flat_timing bash scripts/flat_timing.sh
+
+slvt-share: $(LANE_OUT)/final.odb $(TOP_OUT)/final.odb
+	@LANE_ODB=$(LANE_OUT)/final.odb TOP_ODB=$(TOP_OUT)/final.odb $(OPENROAD) scripts/slvt_share.tcl | grep "^slvt_share:"
+
+ir-total:
+	@LANE_REPORT=$(LANE_RUN)/report.json TOP_REPORT=$(TOP_RUN)/report.json $(PYTHON) scripts/ir_total.py
+
+clock-tree: $(LANE_OUT)/$(CLOCK_STAGE).odb $(TOP_OUT)/$(CLOCK_STAGE).odb
+	@LANE_ODB=$(LANE_OUT)/$(CLOCK_STAGE).odb TOP_ODB=$(TOP_OUT)/$(CLOCK_STAGE).odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/clock_tree bash scripts/clock_tree.sh
+
+own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree
+.PHONY: flat-timing slvt-share ir-total clock-tree own-checks
+
+# SPOILED CASES
+# Each case spoils one input in memory, and its first line names the item on which the check must
+# then fail. $(call spoiled_cases,CHECK,CASES,COMMAND) runs COMMAND once for each case in $$case.
+define spoiled_cases
+@test -n "$(2)"
+@mkdir -p $(CHECKS_OUT)/spoiled
+@for case in $(2); do \
+  item=$$(head -1 $$case | sed -n 's/^# \([a-z_]*\):.*/\1/p'); \
+  log=$(CHECKS_OUT)/spoiled/$$(basename $$case .tcl).log; \
+  if $(3) > $$log 2>&1; then echo "$(1) passed on $$case"; exit 1; fi; \
+  grep -q "^$(1): FAIL .*$$item: " $$log || { echo "$(1) did not fail $$item on $$case"; tail -3 $$log; exit 1; }; \
+  grep "^$(1): FAIL" $$log | tail -1; \
+done
+@echo "$(1) failed on each of $(words $(2)) spoiled cases, on the item each spoils"
+endef
+
+# A lane path slowed inside lane 3, at the slow corner in func.
+FLAT_TIMING_CASES = $(wildcard tests/cases/flat_timing_*.tcl)
+flat-timing-fails:
+	$(call spoiled_cases,flat_timing,$(FLAT_TIMING_CASES),TOP_RUN=$(TOP_RUN) LANE_RUN=$(LANE_RUN) MODES=func CORNERS=SS REPORT_DIR=$(CHECKS_OUT)/spoiled/flat_timing SPOIL=$$case bash scripts/flat_timing.sh)
+
+# SLVT cells swapped into the placed lane.
+SLVT_SHARE_CASES = $(wildcard tests/cases/slvt_share_*.tcl)
+slvt-share-fails: $(LANE_OUT)/9_dplace.odb $(TOP_OUT)/9_dplace.odb
+	$(call spoiled_cases,slvt_share,$(SLVT_SHARE_CASES),LANE_ODB=$(LANE_OUT)/9_dplace.odb TOP_ODB=$(TOP_OUT)/9_dplace.odb SPOIL=$$case $(OPENROAD) scripts/slvt_share.tcl)
+
+# Channels and lanes of the placed top.
+TOP_FLOORPLAN_CASES = $(wildcard tests/cases/top_floorplan_*.tcl)
+top-check-floorplan-fails: $(TOP_OUT)/9_dplace.odb
+	$(call spoiled_cases,check_floorplan,$(TOP_FLOORPLAN_CASES),LEVEL=top OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) STAGE=9_dplace SPOIL=$$case $(OPENROAD) scripts/check_floorplan.tcl)
+
+# The lane's clock tree, at the slow corner.
+CLOCK_TREE_CASES = $(wildcard tests/cases/clock_tree_*.tcl)
+clock-tree-fails: $(LANE_OUT)/11_cts.odb
+	$(call spoiled_cases,clock_tree,$(CLOCK_TREE_CASES),LEVELS=lane CORNERS=SS LANE_ODB=$(LANE_OUT)/11_cts.odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/spoiled/clock_tree SPOIL=$$case bash scripts/clock_tree.sh)
+
+# Sign-off reports written for the test, each pair with its expected item in the key "case" of the
+# lane report. The case named pass must pass.
+IR_TOTAL_CASES = $(patsubst %_lane.json,%,$(wildcard tests/cases/ir_total/*_lane.json))
+ir-total-fails:
+	@test -n "$(IR_TOTAL_CASES)"
+	@mkdir -p $(CHECKS_OUT)/spoiled
+	@for case in $(IR_TOTAL_CASES); do \
+	  item=$$(sed -n 's/^{"case": "\([a-z_]*\):.*/\1/p' $${case}_lane.json); \
+	  log=$(CHECKS_OUT)/spoiled/ir_total_$$(basename $$case).log; \
+	  LANE_REPORT=$${case}_lane.json TOP_REPORT=$${case}_top.json $(PYTHON) scripts/ir_total.py > $$log 2>&1; \
+	  status=$$?; \
+	  if [ "$$item" = pass ]; then \
+	    [ $$status -eq 0 ] || { echo "ir_total failed on $$case"; cat $$log; exit 1; }; \
+	  else \
+	    [ $$status -ne 0 ] || { echo "ir_total passed on $$case"; exit 1; }; \
+	    grep -q "^ir_total: FAIL $$item: " $$log || { echo "ir_total did not fail $$item on $$case"; cat $$log; exit 1; }; \
+	  fi; \
+	  cat $$log; \
+	done
+	@echo "ir_total gave the expected verdict on each of $(words $(IR_TOTAL_CASES)) cases"
+
+own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails
+.PHONY: flat-timing-fails slvt-share-fails top-check-floorplan-fails clock-tree-fails ir-total-fails own-checks-fail
+
+# SCAN CHAINS
+CHAIN_STAGE ?= 10_stitch
+lane-check-chains: $(LANE_OUT)/$(CHAIN_STAGE).odb
+	@LEVEL=lane OUT=$(LANE_OUT) STAGE=$(CHAIN_STAGE) $(OPENROAD) scripts/check_floorplan.tcl | grep "check_floorplan\|passed"
+top-check-chains: $(TOP_OUT)/$(CHAIN_STAGE).odb
+	@LEVEL=top OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) STAGE=$(CHAIN_STAGE) $(OPENROAD) scripts/check_floorplan.tcl | grep "check_floorplan\|passed"
+
+# A chain cut in the stitched lane, and at the top a lock-up latch bypassed and a synchroniser's
+# first stage moved to the end of a chain.
+STITCH_CASES = $(wildcard tests/cases/stitch_*.tcl)
+check-chains-fails: $(LANE_OUT)/10_stitch.odb
+	$(call spoiled_cases,check_floorplan,$(STITCH_CASES),LEVEL=lane OUT=$(LANE_OUT) STAGE=10_stitch SPOIL=$$case $(OPENROAD) scripts/check_floorplan.tcl)
+TOP_STITCH_CASES = $(wildcard tests/cases/top_stitch_*.tcl)
+top-check-chains-fails: $(TOP_OUT)/10_stitch.odb
+	$(call spoiled_cases,check_floorplan,$(TOP_STITCH_CASES),LEVEL=top OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) STAGE=10_stitch SPOIL=$$case $(OPENROAD) scripts/check_floorplan.tcl)
+.PHONY: lane-check-chains top-check-chains check-chains-fails top-check-chains-fails
 
 # HAND-OFF VIEWS
 # What chip integration takes: per level the GDS, netlist, SPEF and SDC, the lane's abstract and

@@ -379,8 +379,8 @@ Lane
 ~~~~
 
 First estimate: 3,600 um2 of cells and 8 x 702.24 = 5,618 um2 of SRAM at 52%
-give 17,730 um2, about 80 x 222 um. Four SRAMs stacked take 168 um of the
-height, and the rest is a south band for the second merge, the output FIFO
+give 17,730 um2, about 80 x 222 um. Four SRAMs stacked with 0.96 um between
+them take 170.9 um of the height, and the rest is a south band for the second merge, the output FIFO
 and the pins. Two SRAM columns take 33.4 um of the width and leave a logic
 column of about 46 um.
 
@@ -416,6 +416,32 @@ The south strip is about 185 um, set by the 166.6 um rule banks.
 Both outlines are reset from the first synthesis with scan by the same
 formula, and the pin order of both levels is a committed table that the
 floorplan scripts read.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 751bccf. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines below follow from the
+starting utilization of the frozen RTL's first synthesis with scan. The core
+lies 2.16 um inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - starting utilization
+   * - ``pcl_lane``
+     - 83.808 x 224.640
+     - 79.488 x 220.320
+     - 52.0%
+   * - ``pcl_top``
+     - 365.904 x 440.640
+     - 361.584 x 436.320
+     - 54.0%, lanes counted as macros
+
+The channels between lanes are 8.64 um.
 
 Timing plan
 -----------

@@ -14,16 +14,19 @@ set utilization_tolerance 0.01
 set channel_max 10.0
 
 set passed 0
-set failed 0
+set failed {}
 proc verdict {name ok detail} {
   global passed failed
-  if {$ok} { incr passed; puts "check_floorplan: PASS $name: $detail" } else { incr failed; puts "check_floorplan: FAIL $name: $detail" }
+  if {$ok} { incr passed; puts "check_floorplan: PASS $name: $detail" } else { lappend failed $name; puts "check_floorplan: FAIL $name: $detail" }
 }
 
 read_db $out/$stage.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $out/3_floorplan.odb
+set floorplan_block [[$floorplan_db getChip] getBlock]
 if {[info exists ::env(SPOIL)] && $::env(SPOIL) ne ""} {
   puts "check_floorplan: spoiled by $::env(SPOIL)"
   source $::env(SPOIL)
@@ -45,9 +48,7 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # As counted at the floorplan: synthesized cells and macros over the core, before taps and repair.
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $out/3_floorplan.odb
-set floorplan_block [[$floorplan_db getChip] getBlock]
+# At the top the lane blocks count as macros.
 set area 0.0
 foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
@@ -95,6 +96,11 @@ set lanes [lsort -integer -index 1 [lmap inst $macros {
   if {[[$inst getMaster] getName] ne "pcl_lane"} continue
   list $inst [[$inst getBBox] xMin]
 }]]
+if {$level eq "top"} {
+  set bottoms [lsort -unique [lmap entry $lanes { [[lindex $entry 0] getBBox] yMin }]]
+  verdict lanes [expr {[llength $lanes] == 4 && [llength $bottoms] == 1}] \
+    "[llength $lanes] lane blocks on [llength $bottoms] rows, 4 on one row expected"
+}
 set channels {}
 for {set index 1} {$index < [llength $lanes]} {incr index} {
   set west [lindex $lanes [expr {$index - 1}] 0]
@@ -184,7 +190,9 @@ if {$level eq "top"} {
   set strays {}
   set clamps 0
   foreach index {2 3} {
-    set lane_bottom [[[$block findInst u_lane$index] getBBox] yMin]
+    set lane [$block findInst u_lane$index]
+    if {$lane eq "NULL"} { lappend strays "u_lane$index missing"; continue }
+    set lane_bottom [[$lane getBBox] yMin]
     foreach inst $cells {
       if {![string match "u_clamp$index/*/u_clamp" [string map {\\ ""} [$inst getName]]]} continue
       incr clamps
@@ -214,11 +222,13 @@ proc origin {net} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain {}
 set loose {}
+set latches {}
 set stitched 0
 set flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} continue
+  if {[regexp {^(DHL|DLL)} $master]} { lappend latches $inst; continue }
+  if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
   incr flops
   if {![string match SDFH* $master]} { lappend plain "[$inst getName] ($master)"; continue }
   set enable_net [[$inst findITerm SE] getNet]
@@ -227,11 +237,261 @@ foreach inst $cells {
 }
 verdict scan_flops [expr {![llength $plain] && ![llength $loose]}] \
   "$flops flops, [llength $plain] without scan, [llength $loose] with SE off scan_en[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
-if {$stitched} {
-  verdict chains 0 "$stitched flops stitched, and chain tracing is not written yet"
-} else {
-  puts "check_floorplan: chains not stitched yet (every SI on its own QN), so not traced"
+
+# CHAIN TRACING
+proc bare {object} { return [string map {\\ ""} [$object getName]] }
+
+# The port or output pin that drives a net, or "" when nothing does.
+proc source_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list pin $iterm] }
+  }
+  return ""
 }
 
-puts "$passed passed, $failed failed"
-if {$failed} { exit 1 }
+# The clock port behind a clock pin, through clock buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  if {$iterm eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set source [source_of $net]
+    if {$source eq ""} { return "" }
+    lassign $source kind object
+    if {$kind eq "port"} { return $object }
+    set driver [$object getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Walks one chain back from its scan output to the port it starts at. Elements come out in shift
+# order as {kind instance}, with the chain's start (a port name, or what stopped the walk) and the
+# number of inverters passed.
+proc trace_chain {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set elements {}
+  set inverters 0
+  set visited [dict create]
+  set start ""
+  while {$start eq ""} {
+    if {$net eq "NULL"} { set start "an unconnected pin"; break }
+    set source [source_of $net]
+    if {$source eq ""} { set start "undriven net [bare $net]"; break }
+    lassign $source kind object
+    if {$kind eq "port"} { set start $object; break }
+    set inst [$object getInst]
+    if {[dict exists $visited $inst]} { set start "a loop at [bare $inst]"; break }
+    dict set visited $inst 1
+    set master [$inst getMaster]
+    set pin [[$object getMTerm] getName]
+    set next ""
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[string match INV* [$master getName]]} { incr inverters }
+      set next [$inst findITerm A]
+    } elseif {[string match SDFH* [$master getName]] && $pin eq "QN"} {
+      set elements [linsert $elements 0 [list flop $inst]]
+      set next [$inst findITerm SI]
+    } elseif {[regexp {^(DHL|DLL)} [$master getName]] && $pin eq "Q"} {
+      set elements [linsert $elements 0 [list latch $inst]]
+      set next [$inst findITerm D]
+    } elseif {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
+      set elements [linsert $elements 0 [list lane $inst $bit]]
+      set next [$inst findITerm "scan_in\[$bit\]"]
+    } elseif {[regexp {^u_clamp\d/} [bare $inst]] && [string match AND* [$master getName]]} {
+      # The clamp input that a lane drives, the other being the clamp enable.
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set behind [origin [$iterm getNet]]
+        if {$behind ne "" && [[$behind getMaster] isBlock]} { set next $iterm }
+      }
+      if {$next eq ""} { set start "clamp [bare $inst] with no input from a lane"; break }
+      set elements [linsert $elements 0 [list clamp $inst]]
+    } else {
+      set start "[bare $inst] ([$master getName]) pin $pin"
+      break
+    }
+    if {$next eq "NULL"} { set start "[bare $inst] with no pin on the chain"; break }
+    set net [$next getNet]
+  }
+  return [list $elements $start $inverters]
+}
+
+# The sequential pins and ports that a net reaches, through any combinational logic.
+proc cone_ends {net} {
+  set ends {}
+  set nets [list $net]
+  set crossed [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} { lappend ends [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]} {
+        lappend ends [list $inst [[$iterm getMTerm] getName]]
+        continue
+      }
+      if {[dict exists $crossed $inst]} continue
+      dict set crossed $inst 1
+      if {[dict size $crossed] > 200} { return [list {gates {}}] }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $ends
+}
+
+set chain_count 8
+if {!$stitched} {
+  puts "check_floorplan: chains not stitched yet (every SI on its own QN), so not traced"
+  verdict lockups [expr {![llength $latches]}] "[llength $latches] latches before stitching"
+} else {
+  # CHAINS
+  set faults {}
+  set on_chain [dict create]
+  set lengths {}
+  set chain_elements {}
+  set lane_order {}
+  if {$level eq "top"} { set lane_order {u_lane0 u_lane1 u_lane2 u_clamp2 u_lane3 u_clamp3} }
+  for {set k 0} {$k < $chain_count} {incr k} {
+    if {[$block findBTerm "scan_out\[$k\]"] eq "NULL"} { lappend faults "no port scan_out\[$k\]"; lappend chain_elements {}; continue }
+    lassign [trace_chain "scan_out\[$k\]"] elements start inverters
+    lappend chain_elements $elements
+    if {$start ne "scan_in\[$k\]"} { lappend faults "chain $k starts at $start" }
+    set count 0
+    set latch_count 0
+    set tail {}
+    foreach element $elements {
+      lassign $element kind inst bit
+      switch $kind {
+        flop {
+          incr count
+          dict lappend on_chain $inst $k
+          if {[llength $tail]} { lappend faults "chain $k has [bare $inst] after [lindex $tail end]" }
+        }
+        latch { incr latch_count }
+        lane {
+          lappend tail [bare $inst]
+          if {$bit != $k} { lappend faults "chain $k passes [bare $inst] on scan_out\[$bit\]" }
+        }
+        clamp { lappend tail [lindex [split [bare $inst] /] 0] }
+      }
+    }
+    if {$tail ne $lane_order} { lappend faults "chain $k passes [expr {[llength $tail] ? $tail : "no lane"}], not [expr {[llength $lane_order] ? $lane_order : "none"}]" }
+    lappend lengths $count
+    set through [expr {[llength $tail] ? ", then [join $tail]" : ""}]
+    puts "check_floorplan: chain $k from $start, $count flops and $latch_count [expr {$latch_count == 1 ? "latch" : "latches"}]$through, $inverters [expr {$inverters == 1 ? "inverter" : "inverters"}] (parity [expr {$inverters % 2 ? "odd" : "even"}])"
+  }
+  set missing 0
+  set repeated 0
+  foreach inst $cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![dict exists $on_chain $inst]} {
+      if {!$missing} { lappend faults "[bare $inst] on no chain" }
+      incr missing
+    } elseif {[llength [dict get $on_chain $inst]] > 1} {
+      if {!$repeated} { lappend faults "[bare $inst] on chains [dict get $on_chain $inst]" }
+      incr repeated
+    }
+  }
+  set lengths [lsort -integer $lengths]
+  verdict chains [expr {![llength $faults] && !$missing && !$repeated}] \
+    "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops, $missing flops on no chain, $repeated on more than one[expr {[llength $faults] ? ", [join [lrange $faults 0 2] {; }]" : ""}]"
+
+  # CHAIN ENDS
+  # A chain's last flop is the one ahead of the scan output, or at the top ahead of the first lane.
+  set faults {}
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set last ""
+    set elements [lindex $chain_elements $k]
+    foreach element $elements {
+      if {[lindex $element 0] in {lane clamp}} break
+      set last $element
+    }
+    if {[lindex $last 0] eq "flop" && [string match "*/stage1\$*" [bare [lindex $last 1]]]} {
+      lappend faults "chain $k ends on [bare [lindex $last 1]]"
+    }
+  }
+  set first_stages 0
+  foreach inst $cells {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {^(.*/)stage1\$} [bare $inst] -> prefix]} continue
+    incr first_stages
+    set wanted {}
+    foreach end [cone_ends [[$inst findITerm QN] getNet]] {
+      lassign $end other pin
+      if {$other eq "port"} { lappend faults "[bare $inst] QN reaches port $pin"; continue }
+      if {$other eq "gates"} { lappend faults "[bare $inst] QN reaches over 200 gates"; continue }
+      if {![string match "${prefix}stage2\$*" [bare $other]] || $pin ni {D SI}} {
+        lappend faults "[bare $inst] QN reaches [bare $other] $pin"
+      } else {
+        lappend wanted $pin
+      }
+    }
+    if {[lsort -unique $wanted] ne {D SI}} { lappend faults "[bare $inst] QN reaches [lsort -unique $wanted] of its second stage, not D and SI" }
+  }
+  verdict chain_ends [expr {![llength $faults]}] \
+    "$first_stages synchroniser first stages[expr {[llength $faults] ? ", [join [lrange $faults 0 2] {; }]" : ", and no chain ends on one or takes one's output past its second stage"}]"
+
+  # LOCK-UP LATCHES
+  # At each change of clock along a chain, a latch clocked by the launching flop's clock.
+  set faults {}
+  set chained_latches [dict create]
+  set changes 0
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set previous ""
+    set previous_clock ""
+    set latch ""
+    foreach element [lindex $chain_elements $k] {
+      lassign $element kind inst
+      switch $kind {
+        clamp continue
+        latch {
+          dict set chained_latches $inst 1
+          set latch $inst
+          continue
+        }
+        lane { set clock [clock_source [$inst findITerm core_clk]] }
+        flop { set clock [clock_source [$inst findITerm CLK]] }
+      }
+      if {$clock eq ""} { lappend faults "no clock port behind [bare $inst]"; continue }
+      if {$previous ne "" && $clock ne $previous_clock} {
+        incr changes
+        if {$latch eq ""} {
+          lappend faults "chain $k from [bare $previous] ($previous_clock) to [bare $inst] ($clock) with no latch"
+        } elseif {[set latch_clock [clock_source [$latch findITerm CLK]]] ne $previous_clock} {
+          lappend faults "[bare $latch] on chain $k clocked by [expr {$latch_clock eq "" ? "no port" : $latch_clock}], not $previous_clock"
+        }
+      }
+      set previous $inst
+      set previous_clock $clock
+      set latch ""
+    }
+  }
+  foreach inst $latches {
+    if {$level eq "lane"} { lappend faults "latch [bare $inst] in the lane" }
+    if {![dict exists $chained_latches $inst]} { lappend faults "latch [bare $inst] on no chain" }
+  }
+  verdict lockups [expr {![llength $faults]}] \
+    "$changes clock changes along the chains, [llength $latches] latches[expr {[llength $faults] ? ", [join [lrange $faults 0 2] {; }]" : ""}]"
+}
+
+if {[llength $failed]} {
+  puts "check_floorplan: FAIL $level, [llength $failed] failed ([join [lsort -unique $failed] {, }]), $passed passed"
+  exit 1
+}
+puts "check_floorplan: PASS $level, $passed passed"

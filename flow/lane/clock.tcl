@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -dont_use_dummy_load
 
 # Each SRAM takes the clock from the leaf buffer nearest its pin.
 set leaves {}

@@ -203,20 +203,37 @@ foreach inst [$block getInsts] {
 }
 if {$loose} { error "stitch: $loose flops still shift into themselves" }
 
-# Ties and nets left without loads by the stitching
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-  set loads 0
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { lappend ties [$iterm getInst] }
-  }
-  if {$loads == 0 && [llength $ties]} {
-    foreach tie $ties { odb::dbInst_destroy $tie }
-    odb::dbNet_destroy $net
+# DEAD ENDS
+# The ties and buffers that drove the scan outputs before stitching now drive nothing, and would
+# leave a second driver of each port's name in the netlist. They are removed, with their nets.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    set used 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend outputs $net
+      if {[llength [$net getBTerms]]} { set used 1 }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { set used 1 }
+      }
+    }
+    if {$used} continue
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    incr removed
+    set found 1
   }
 }
+puts "stitch: $removed cells left driving nothing were removed"
 
 # REPAIR AND LEGALIZE
 global_connect

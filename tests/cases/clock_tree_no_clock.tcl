@@ -1,0 +1,2 @@
+# clock: core_clk left out of the constraints.
+delete_clock [get_clocks core_clk]
