@@ -78,7 +78,7 @@ $(eval $(call openroad_stage,$(1),gplace,8_gplace.odb,7_pdn.odb,))
 $(eval $(call openroad_stage,$(1),dplace,9_dplace.odb,8_gplace.odb,))
 $(eval $(call openroad_stage,$(1),report,placed_timing_$(MODE).rpt,9_dplace.odb,))
 $(eval $(call openroad_stage,$(1),stitch,10_stitch.odb,9_dplace.odb,))
-$(eval $(call openroad_stage,$(1),cts,11_cts.odb,10_stitch.odb,flow/$(1)/clock.tcl))
+$(eval $(call openroad_stage,$(1),cts,11_cts.odb,10_stitch.odb,flow/$(1)/clock.tcl flow/clock_leaves.tcl))
 $(eval $(call openroad_stage,$(1),grt,12_grt.odb,11_cts.odb,))
 $(eval $(call openroad_stage,$(1),route,13_route.odb,12_grt.odb,))
 $(eval $(call openroad_stage,$(1),final,final.odb,13_route.odb,))
@@ -356,15 +356,24 @@ handoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds $(LANE_VIEWS)
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the lane first, since
-# the top's run reads the lane's), and the project's own checks. RECORD=--record renews runs/signoff.csv.
+# the top's run reads the lane's), then the project's own checks. Every step runs even when an earlier
+# one fails, and the target fails if any did. RECORD=--record renews runs/signoff.csv.
 RECORD ?=
+SIGNOFF_LOGS ?= build/logs
 signoff-lane: $(LANE_OUT)/final.gds $(LANE_OUT)/final.odb
-	@mkdir -p build/logs
-	signoff run signoff/pcl_lane.toml $(RECORD) > build/logs/signoff_pcl_lane.log 2>&1; tail -n 30 build/logs/signoff_pcl_lane.log
-signoff-top: $(TOP_OUT)/final.gds $(TOP_OUT)/final.odb signoff-lane
-	@mkdir -p build/logs
-	signoff run signoff/pcl_top.toml $(RECORD) > build/logs/signoff_pcl_top.log 2>&1; tail -n 30 build/logs/signoff_pcl_top.log
-signoff: signoff-top own-checks
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run signoff/pcl_lane.toml $(RECORD) > $(SIGNOFF_LOGS)/signoff_pcl_lane.log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/signoff_pcl_lane.log; exit $$status
+signoff-top: $(TOP_OUT)/final.gds $(TOP_OUT)/final.odb
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run signoff/pcl_top.toml $(RECORD) > $(SIGNOFF_LOGS)/signoff_pcl_top.log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/signoff_pcl_top.log; exit $$status
+signoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds
+	@status=0; \
+	for target in signoff-lane signoff-top own-checks; do \
+	  $(MAKE) -k --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 .PHONY: signoff signoff-lane signoff-top
 
 # TEST COMMAND
@@ -384,3 +393,22 @@ pictures: $(LANE_OUT)/9_dplace.odb $(TOP_OUT)/9_dplace.odb
 	$(PYTHON) scripts/layout_picture.py build/pictures/lane.boxes runs/pictures/lane_placed.png 160
 	$(PYTHON) scripts/layout_picture.py build/pictures/top.boxes runs/pictures/top_placed.png 360
 .PHONY: pictures
+
+# ROUTED PICTURES
+# The routed pictures under runs/pictures come from the final GDS of each level.
+pictures-gds: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds
+	@mkdir -p runs/pictures
+	$(GDS_PYTHON) scripts/gds_picture.py $(LANE_OUT)/final.gds runs/pictures/lane_routed.png 300
+	$(GDS_PYTHON) scripts/gds_picture.py $(TOP_OUT)/final.gds runs/pictures/top_routed.png 800
+
+# The picture script must refuse a missing and an empty GDS.
+pictures-gds-fail:
+	@mkdir -p build/pictures
+	@: > build/pictures/empty.gds
+	@for gds in build/pictures/missing.gds build/pictures/empty.gds; do \
+	  if $(GDS_PYTHON) scripts/gds_picture.py $$gds build/pictures/refused.png 300; then \
+	    echo "gds_picture.py drew $$gds"; exit 1; \
+	  fi; \
+	done
+	@echo "gds_picture.py refused a missing and an empty GDS"
+.PHONY: pictures-gds pictures-gds-fail

@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# TEST PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no test-only logic: its clock gates and scan flops take scan_en, and test_mode stays a lane pin only for the common test interface"

@@ -15,21 +15,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load
 
-# Each SRAM takes the clock from the leaf buffer nearest its pin.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match "clkbuf_*" [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} { lappend leaves $inst }
-}
-foreach {pin net} $sram_clocks {
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
-  }
-  $pin connect [[$best findITerm Y] getNet]
-}
+# Each SRAM takes the clock from the nearest buffer of the ungated tree.
+source flow/clock_leaves.tcl
+hang_on_nearest_leaf [dict keys $sram_clocks] core_clk
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the SDC is read again once it is built.

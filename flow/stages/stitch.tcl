@@ -124,8 +124,22 @@ proc drive_port {port source_net} {
       return
     }
   }
+  # No port buffer: a new one goes beside the pin, so that the port is not on the flop's own net.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::buffer_cell]
+  set buffer [odb::dbInst_create $block $master "output_[regsub -all {[][]} $port _]"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+    [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  set port_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $source_net
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 # STITCH

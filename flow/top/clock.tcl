@@ -47,49 +47,53 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -dont_use_dummy_load
 
 # LANE BRANCHES
-# A lane's own tree takes about as long as the top's, so its branch starts at the clock pin: one
-# buffer beside the clock pin's buffer drives a buffer under each lane's clock pin.
-set clock_port [$block findBTerm core_clk]
-set port_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
-set lane_root [odb::dbInst_create $block $buffer_master lane_clock_root]
-$lane_root setLocation [expr {$port_x - [$buffer_master getWidth] / 2}] [expr {[[$block getCoreArea] yMin] + 2 * $row_height_dbu}]
-$lane_root setPlacementStatus PLACED
-[$lane_root findITerm A] connect [$block findNet core_clk_root]
-set lane_trunk [odb::dbNet_create $block lane_clock_trunk]
-$lane_trunk setSigType CLOCK
-[$lane_root findITerm Y] connect $lane_trunk
-
+# A lane's own tree takes about as long as the top's, so its branch starts at the clock pin's buffer.
+# One wire across all four lanes gave 750 ps, so the branch is a small tree of its own: a root
+# under the middle of the lane row, one buffer under each pair of lanes, and one under each lane's
+# clock pin.
+set clock_root [$block findNet core_clk_root]
+set lane_pins {}
 foreach {pin net} $held {
-  set inst [$pin getInst]
-  if {[[$inst getMaster] getName] ne "pcl_lane"} continue
-  set name [$inst getName]
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
-  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {[[$inst getBBox] yMin] - 3 * $row_height_dbu}]
+  if {[[[$pin getInst] getMaster] getName] eq "pcl_lane"} { lappend lane_pins [[$pin getInst] getName] $pin }
+}
+set lane_pins [lsort -index 0 -stride 2 $lane_pins]
+if {[llength $lane_pins] != 8} { error "clock: [expr {[llength $lane_pins] / 2}] lanes found" }
+set branch_y [expr {[[[$block findInst u_lane0] getBBox] yMin] - 3 * $row_height_dbu}]
+
+proc branch_buffer {name x input} {
+  global block buffer_master branch_y
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {round($x) - [$buffer_master getWidth] / 2}] $branch_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $lane_trunk
-  set branch [odb::dbNet_create $block ${name}_core_clk]
-  $branch setSigType CLOCK
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
 }
 
-# Each rule bank takes the clock from the leaf buffer nearest its pin.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match "clkbuf_*" [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} { lappend leaves $inst }
+set pin_x {}
+foreach {name pin} $lane_pins {
+  lappend pin_x [lindex [$pin getAvgXY] 1]
 }
+lassign $pin_x x0 x1 x2 x3
+set trunk [branch_buffer lane_clock_root [expr {($x0 + $x3) / 2.0}] $clock_root]
+set pairs [list [branch_buffer lane_clock_west [expr {($x0 + $x1) / 2.0}] $trunk] \
+  [branch_buffer lane_clock_east [expr {($x2 + $x3) / 2.0}] $trunk]]
+set index 0
+foreach {name pin} $lane_pins {
+  set branch [branch_buffer ${name}_clock [lindex $pin_x $index] [lindex $pairs [expr {$index / 2}]]]
+  $pin connect $branch
+  incr index
+}
+
+# Each rule bank takes the clock from the nearest buffer of the ungated tree.
+set bank_clocks {}
 foreach {pin net} $held {
-  if {[[[$pin getInst] getMaster] getName] ne $bank_master} continue
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
-  }
-  $pin connect [[$best findITerm Y] getNet]
+  if {[[[$pin getInst] getMaster] getName] eq $bank_master} { lappend bank_clocks $pin }
 }
+source flow/clock_leaves.tcl
+hang_on_nearest_leaf $bank_clocks core_clk
 detailed_placement
 
 # TIMING AFTER THE TREE
