@@ -81,7 +81,8 @@ $(eval $(call openroad_stage,$(1),stitch,10_stitch.odb,9_dplace.odb,))
 $(eval $(call openroad_stage,$(1),cts,11_cts.odb,10_stitch.odb,flow/$(1)/clock.tcl flow/clock_leaves.tcl))
 $(eval $(call openroad_stage,$(1),grt,12_grt.odb,11_cts.odb,))
 $(eval $(call openroad_stage,$(1),route,13_route.odb,12_grt.odb,))
-$(eval $(call openroad_stage,$(1),final,final.odb,13_route.odb,))
+$(eval $(call openroad_stage,$(1),eco,14_eco.odb,13_route.odb,flow/$(1)/eco.tcl))
+$(eval $(call openroad_stage,$(1),final,final.odb,14_eco.odb,))
 $(1)-place: $(1)-dplace $(1)-report
 .PHONY: $(1)-place
 endef
@@ -257,7 +258,7 @@ ir-total:
 clock-tree: $(LANE_OUT)/$(CLOCK_STAGE).odb $(TOP_OUT)/$(CLOCK_STAGE).odb
 	@LANE_ODB=$(LANE_OUT)/$(CLOCK_STAGE).odb TOP_ODB=$(TOP_OUT)/$(CLOCK_STAGE).odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/clock_tree bash scripts/clock_tree.sh
 
-own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree
+own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim
 .PHONY: flat-timing slvt-share ir-total clock-tree own-checks
 
 # SPOILED CASES
@@ -317,7 +318,7 @@ ir-total-fails:
 	done
 	@echo "ir_total gave the expected verdict on each of $(words $(IR_TOTAL_CASES)) cases"
 
-own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails
+own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails netsim-fails
 .PHONY: flat-timing-fails slvt-share-fails top-check-floorplan-fails clock-tree-fails ir-total-fails own-checks-fail
 
 # SCAN CHAINS
@@ -336,6 +337,59 @@ TOP_STITCH_CASES = $(wildcard tests/cases/top_stitch_*.tcl)
 top-check-chains-fails: $(TOP_OUT)/10_stitch.odb
 	$(call spoiled_cases,check_floorplan,$(TOP_STITCH_CASES),LEVEL=top OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) STAGE=10_stitch SPOIL=$$case $(OPENROAD) scripts/check_floorplan.tcl)
 .PHONY: lane-check-chains top-check-chains check-chains-fails top-check-chains-fails
+
+# NETLIST SIMULATIONS
+# Four-state Icarus runs on the final netlists. Each prints one PASS or FAIL line, and the target
+# fails with it. Each -fails target runs the same check on a spoiled input under tests/cases/ and
+# passes only if the simulation itself fails there. The top scan runs take three cores. Every run
+# of a target goes ahead after a failure, and the target fails at the end.
+LANE_NETLIST ?= build/lane/final.v
+TOP_NETLIST ?= build/top/final.v
+LANE_CHAINS ?= build/lane/scan_chains.txt
+TOP_CHAINS ?= build/top/scan_chains.txt
+NETSIM = $(PYTHON) scripts/netsim.py --lane $(LANE_NETLIST) --top $(TOP_NETLIST) \
+  --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS)
+
+scan-shift-sim:
+	@status=0; \
+	$(NETSIM) scan --level lane || status=1; \
+	$(NETSIM) scan --level top --skews 0,-300,300 --timeout 1500 || status=1; \
+	exit $$status
+scan-shift-sim-fails:
+	@status=0; \
+	$(NETSIM) scan --level lane --tag cut --spoil tests/cases/netsim_chain_cut.txt --expect-fail || status=1; \
+	$(NETSIM) scan --level lane --tag swap --spoil tests/cases/netsim_chain_swap.txt --expect-fail || status=1; \
+	$(NETSIM) scan --level top --skews -300 --timeout 1500 --tag lockup --spoil tests/cases/netsim_lockup_open.txt --expect-fail || status=1; \
+	exit $$status
+
+reset-x-sim:
+	@status=0; \
+	$(NETSIM) reset --level top || status=1; \
+	$(NETSIM) reset --level lane || status=1; \
+	exit $$status
+reset-x-sim-fails:
+	@status=0; \
+	$(NETSIM) reset --level top --tag spoiled --spoil tests/cases/netsim_reset_removed_top.txt --expect-fail || status=1; \
+	$(NETSIM) reset --level lane --tag spoiled --spoil tests/cases/netsim_reset_removed_lane.txt --expect-fail || status=1; \
+	exit $$status
+
+isolation-sim:
+	@$(NETSIM) isolation --timeout 1800
+isolation-sim-fails:
+	@$(NETSIM) isolation --timeout 1800 --tag spoiled --spoil tests/cases/netsim_clamp_open.txt --expect-fail
+
+mbist-sim:
+	@$(NETSIM) mbist
+mbist-sim-fails:
+	@status=0; \
+	$(NETSIM) mbist --tag fault --fault tests/cases/netsim_sram_fault.txt --expect-fail || status=1; \
+	$(NETSIM) mbist --tag fault-bank --fault tests/cases/netsim_sram_fault_bank.txt --expect-fail || status=1; \
+	exit $$status
+
+netsim: scan-shift-sim reset-x-sim isolation-sim mbist-sim
+netsim-fails: scan-shift-sim-fails reset-x-sim-fails isolation-sim-fails mbist-sim-fails
+.PHONY: scan-shift-sim scan-shift-sim-fails reset-x-sim reset-x-sim-fails isolation-sim isolation-sim-fails
+.PHONY: mbist-sim mbist-sim-fails netsim netsim-fails
 
 # HAND-OFF VIEWS
 # What chip integration takes: per level the GDS, netlist, SPEF and SDC, the lane's abstract and

@@ -480,8 +480,9 @@ Resets
    * - ``presetn``
      - 4 pclk cycles
      - Clears the APB state and the request of the crossing. ``apb_pready``
-       is 0 from the third pclk cycle of the reset (the synchroniser's delay)
-       until it ends. The hold registers keep their values.
+       and ``apb_pslverr`` are 0 from the third pclk cycle of the reset (the
+       synchroniser's delay) until the next answer. The hold registers keep
+       their values.
    * - lane reset
      - 16 core_clk cycles
      - ``LANE_RESET[i]`` or a core reset holds lane i in reset. The lane drops

@@ -3,7 +3,7 @@ set out $::env(OUT)
 source flow/common.tcl
 source flow/$level/setup.tcl
 set_thread_count $threads
-open_stage 13_route
+open_stage 14_eco
 set ::clock_tree_built 1
 read_sdc $sdc
 

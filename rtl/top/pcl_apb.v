@@ -129,15 +129,21 @@ module pcl_apb (
     end
   end
 
+  // The gate also opens in reset, so that apb_pslverr is known from the
+  // end of presetn and not only after the first answer.
   pcl_clock_gate u_answer_gate (
     .clk       (pclk),
-    .enable    (answer),
+    .enable    (answer | reset),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
   );
 
   always @(posedge answer_clk) begin
-    pslverr_q <= reply ? reply_error : local_error;
+    if (reset) begin
+      pslverr_q <= 1'b0;
+    end else begin
+      pslverr_q <= reply ? reply_error : local_error;
+    end
     prdata_q <= reply ? reply_data[31:0] : local_rdata;
   end
 
