@@ -420,7 +420,7 @@ floorplan scripts read.
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 751bccf. Later RTL changes need a reason from a
+The RTL is frozen at commit a69b075. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines below follow from the
 starting utilization of the frozen RTL's first synthesis with scan. The core
 lies 2.16 um inside the die on every side.

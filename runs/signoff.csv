@@ -1,0 +1,17 @@
+name,figure,value
+pcl_lane,bench_cycles_per_header,2
+pcl_lane,bench_cycles_per_header_after_power_up,2
+pcl_lane,bench_cycles_per_header_after_stall,2
+pcl_lane,bench_cycles_per_header_two_lanes,4
+pcl_lane,cell_area_um2,4105.77
+pcl_lane,core_area_um2,17512.8
+pcl_lane,die_area_um2,18826.6
+pcl_lane,excepted_endpoints,0
+pcl_lane,exceptions,5
+pcl_lane,hold_slack_ns,0.002668
+pcl_lane,period_ns,1
+pcl_lane,power_mw,28.5953
+pcl_lane,setup_slack_ns,0.027857
+pcl_lane,synth_cells,24206
+pcl_lane,timed_endpoints,36256
+pcl_lane,wire_length_um,180906
