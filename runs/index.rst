@@ -1,10 +1,12 @@
 Runs
 ====
 
-One row for each run that reached a result. WNS, TNS and hold are core_clk at
-SS (hold at the placed stage is also SS, ideal clocks), in ps. Area is the
-standard-cell area at that stage. Overflow and DRC count are for global and
-detailed routing, which no run has reached yet.
+One row for each run that reached a result. WNS, TNS and hold are in ps: at
+the placed stage core_clk at SS with ideal clocks; after routing the flow's
+own report at SS and FF with extracted parasitics (marked flow) or the whole
+sign-off run over every mode at SS and FF (marked sign-off). Overflow is
+global routing's, DRC the detailed router's violation count. Cells are
+placed instances without taps and fillers.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,50 @@ detailed routing, which no run has reached yet.
      - not run
      - 27,976
      - :doc:`trial-placement`
+   * - lane first route
+     - pcl_lane
+     - 354e1a5
+     - detailed route
+     - +114.3 (flow)
+     - 0
+     - -1.5 (flow)
+     - 0
+     - 6
+     - not counted
+     - :doc:`lane-first-route`
+   * - lane second route
+     - pcl_lane
+     - 052266e
+     - sign-off
+     - +7.7 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - :doc:`lane-signoff-first`
+   * - lane third route
+     - pcl_lane
+     - 15efc22
+     - sign-off
+     - +30.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - :doc:`lane-signoff-first`
+   * - lane ECO round
+     - pcl_lane
+     - df7e81b
+     - SIGNOFF PASS
+     - +27.9 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 31,245
+     - :doc:`lane-eco`
 
 Bench and sign-off runs that decided something:
 
