@@ -107,7 +107,10 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - Flops are grouped by clock in each chain, with a lock-up latch at every
        change of clock. The shift simulation runs with the clocks skewed both
        ways.
-     - scan shift simulation (chains are not stitched yet)
+     - ``make scan-shift-sim`` (pclk 300 ps early and late), and
+       ``make scan-shift-sim-fails``, whose lock-up latch held open loses a
+       bit at 300 ps; the chain check of ``check_floorplan`` requires a latch
+       at every change of clock
    * - S4
      - Top MBIST is started while candidates still wait in the top's result
        path, or with a lane enabled, and those candidates are checked against

@@ -9,9 +9,9 @@ same way.
 Views
 -----
 
-The views below are handed off once both levels are routed. The flow now
-ends at detailed placement, so no hand-off target exists yet, and the README
-says what has been built.
+``make handoff`` collects the views below under ``build/handoff``, from the
+routed databases of both levels. The README says which runs they come from
+and what is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -20,21 +20,26 @@ says what has been built.
    * - view
      - content
    * - ``pcl_top.gds``, ``pcl_lane.gds``
-     - layout of both levels
-   * - ``pcl_top.lef``, ``pcl_lane.lef``
-     - abstracts; the lane's shows the M6 bands open
-   * - ``pcl_top_{SS,TT,FF}.lib``, ``pcl_lane_{SS,TT,FF}.lib``
-     - timing views, each written in its own session
+     - layout of both levels; the top's holds the lane's layout in its four
+       places
+   * - ``pcl_lane.lef``
+     - the lane's abstract, with the M6 bands open
+   * - ``pcl_lane_SS.lib``, ``pcl_lane_TT.lib``, ``pcl_lane_FF.lib``
+     - the lane's timing views, each written in its own session
    * - ``pcl_top.v``, ``pcl_lane.v``
      - final netlists
-   * - ``pcl_top_*.spef``, ``pcl_lane_*.spef``
-     - parasitics of each corner
-   * - ``pcl_top_*.sdc``
-     - constraints of each mode
+   * - ``pcl_top.spef``, ``pcl_lane.spef``
+     - parasitics; the kit has one set of extraction rules, so one file serves
+       every corner
+   * - ``pcl_top.sdc``, ``pcl_lane.sdc``
+     - constraints; the mode is chosen by the environment variable
+       ``SIGNOFF_MODE`` (``func``, ``func_iso``, ``shift``, ``mbist``)
    * - ``pcl_top.upf``
      - power intent
    * - ``bumps.csv``, ``pcl_top.pins``, ``pcl_lane.pins``
      - bump map and pin order
+
+An abstract and timing views of ``pcl_top`` itself are not written yet.
 
 Supplies
 --------

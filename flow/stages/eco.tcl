@@ -38,7 +38,12 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 40 -output_drc $out/logs/eco_drc.rpt -verbose 1
+
+# A round with no edits routes nothing again.
+if {[llength $touched_nets]} {
+  set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 40}]
+  detailed_route -droute_end_iter $end_iteration -output_drc $out/logs/eco_drc.rpt -verbose 1
+}
 filler_placement [lmap flavour $flavours { expr {"FILLER*_ASAP7_75t_$flavour"} }]
 global_connect
 check_placement -verbose

@@ -13,7 +13,9 @@ set_global_routing_layer_adjustment M4-$signal_layer_max 0.15
 global_route -congestion_report_file $out/logs/congestion_route.rpt
 
 # DETAILED ROUTE
-detailed_route -droute_end_iter 40 \
+# A level may stop the router early and leave the rest to its ECO round.
+set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 40}]
+detailed_route -droute_end_iter $end_iteration \
   -output_drc $out/logs/route_drc.rpt -output_maze $out/logs/route_maze.log -verbose 1
 check_antennas
 
