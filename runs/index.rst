@@ -88,6 +88,17 @@ placed instances without taps and fillers.
      - 0
      - 31,245
      - :doc:`lane-eco`
+   * - top first route
+     - pcl_top
+     - e01c677
+     - whole sign-off run
+     - -11.2 (sign-off)
+     - -34.9
+     - -27.2 (sign-off)
+     - 0
+     - 2,631
+     - not counted
+     - :doc:`top-first-route`
 
 Bench and sign-off runs that decided something:
 
@@ -97,3 +108,6 @@ Bench and sign-off runs that decided something:
   ``presetn`` hung.
 - :doc:`mutants-first`: the first mutant runs at both levels, and the tests
   that answered their survivors.
+- :doc:`pslverr-after-reset`: the four-state reset run found ``apb_pslverr``
+  unknown after ``presetn``; the last RTL change before the freeze.
+- :doc:`top-clock-tree`: trials of the top's clock tree.

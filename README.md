@@ -9,62 +9,90 @@ TCP-flag and connection-state conditions, and every surviving rule leaves on a
 partitions (`pcl_lane`) under one top level (`pcl_top`), with 34 SRAM macros.
 Lanes 2-3 sit on the switched rail VDD_SW.
 
-![pcl_top after detailed placement: four lanes in a row over the south strip, rule banks in green](runs/pictures/top_placed.png)
+![pcl_top routed: four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
-The block is **not signed off**. It has been placed at both levels, and
-routing, GDS and the full sign-off run are the next work.
+`pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
+in all four modes (commit `df7e81b`). **`pcl_top` is not signed off.** It is
+routed and streamed to GDS, and its whole sign-off run fails on timing, the
+clock tree and the items listed in `signoff/pending`. The RTL is frozen at
+commit `a69b075`.
 
 ## Targets and measured results
 
-Figures from commit `553e0ea` (the first placement of both levels, on the RTL and bench of `994d845`). Placement figures are
-at SS with scan flops, clock gates, 5% OCV (10% on the SRAMs) and the
-uncertainties in, with ideal clocks (no tree yet) and estimated wires. SRAM
-figures rest on the kit's abstract models and are estimates.
+Lane figures are from the whole sign-off run of commit `df7e81b`; top figures
+from the run of commit `e01c677`. Timing is the worst over all four modes
+at SS and FF with extracted parasitics and 5% OCV (10% on the SRAMs). SRAM
+figures rest on the kit's abstract, typical-only models and are estimates.
 
 | target | limit | measured |
 |---|---|---|
 | throughput, four lanes | at most 2.0 cycles a header | 2.000 (bench `workload`) |
 | throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (bench `two_lanes`) |
-| throughput after a long `match_ready` stall | 2.0 cycles a header | 2.000 (bench `stalls`) |
-| core_clk setup, `pcl_lane`, placed | WNS >= -50 ps (trial), 0 at sign-off | +44.9 ps, TNS 0 |
-| core_clk setup, `pcl_top`, placed | WNS >= -50 ps (trial), 0 at sign-off | +14.2 ps, TNS 0 |
-| hold, placed (ideal clocks) | >= 0 | lane +36.5 ps, top +21.1 ps |
-| lane instances | estimate 26,000 | 14,486 at synthesis (K = 5); 26,200 placed with scan, repair buffers and taps |
-| top instances | estimate 14,000 | 12,744 at synthesis; 27,976 placed with scan, repair buffers and taps |
+| core_clk setup, `pcl_lane` | slack >= 0 | +27.9 ps |
+| hold, `pcl_lane` (SS and FF) | slack >= 0 | +2.7 ps |
+| core_clk setup, `pcl_top` | slack >= 0 | -11.2 ps (7 endpoints, `match_ready` to the output FIFO's clock gate) |
+| hold, `pcl_top` | slack >= 0 | -27.2 ps at SS, -12.9 ps at FF (56 endpoints) |
+| flat timing, top with four lane netlists | slack >= 0 | -34.1 ps setup, -27.2 ps hold (func and mbist at SS); shift passes |
 | starting utilization | lane 52%, top 54% | 52.0%, 54.0% |
-| lane outline | 80 x 222 um first estimate | core 79.5 x 220.3 um |
-| top outline | 360 x 411 um first estimate | core 361.6 x 436.3 um |
-| channels between lanes | at most 10 um, no cells | held by the floorplan check |
-| SLVT share | at most 28% | 0% (RVT and LVT only so far) |
-| static IR drop | 3% at 1.25 x peak (0.5% lane, 1.9% top at peak) | not run yet |
-| mutants, `pcl_top` | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 |
-| mutants, `pcl_lane` | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 |
-| coverage | 90% lines and branches | met at both levels |
+| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um |
+| channels between lanes | at most 10 um, no cells | 8.64 um |
+| SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,884 instances flat) |
+| static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD |
+| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | top run's IR not read when this landed; see `signoff/pending` |
+| lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,245 routed |
+| power, lane, workload at TT | none | 28.6 mW (22.7 mW of it SRAMs) |
+| isolation, lanes 2-3 at X | no unknown past a clamp | pass: lanes 0-1 traffic as expected, 196 clamp outputs known, top registers and outputs equal to a top with idle lanes 2-3 |
+| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass: 34 SRAMs; a fault planted in a lane SRAM and in a rule bank is reported |
+| scan shift, final netlists | every chain flushes, pclk 300 ps early and late | pass: 8 chains of about 2,685 flops, pclk 0, -300 and +300 ps |
+| no unknown control output after reset | four-state netlist run | pass at both levels (it failed on `apb_pslverr` before the RTL fix of `a69b075`) |
+| mutants | 85% of 30, 70% of 20 control | lane 93.3%, 80.0% |
+| coverage | 90% lines and branches | lane 100%, 100% |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table (`doc/design_review.rst`) and integration notes.
-- Reference model and generated bench cases, RTL of both levels at full size,
-  and the self-checking bench, which passes at both levels with both
-  throughput goals.
-- Constraints for all four modes at both levels, and the flow through detailed
-  placement at both levels, with the lane abstract written from the placed
-  lane.
+- Specification, interface note, review table and integration notes
+  (`doc/`), the reference model, the RTL of both levels and the bench.
+- Constraints for all four modes, and the Tcl flow from synthesis through
+  scan stitching, clock trees, routing, an ECO round, filler and GDS at both
+  levels; the UPF (`constraints/pcl_top.upf`), bump map and pin-order tables,
+  all read by the flow.
+- `pcl_lane`: SIGNOFF PASS in every mode, with its abstract and Liberty for
+  SS, TT and FF, each written in a session of its own.
+- Own checks, each seen to fail on a spoiled input: scan chain tracing,
+  scan shift, reset, isolation and MBIST simulations, flat timing, SLVT
+  share, IR of both levels together, floorplan figures, clock tree report,
+  GDS streaming.
+- RTL freeze at `a69b075`.
 
 Open (each miss with its figure is in `signoff/pending`):
-- Scan stitching, clock trees, routing, GDS, UPF, the lane's final views and
-  the full `signoff` run at both levels.
-- Flat timing, isolation, MBIST, scan shift and IR scripts on final netlists.
-- RTL freeze.
+- `pcl_top` timing: setup -11.2 ps and hold -27.2 ps, from a clock tree with
+  379 ps of core_clk skew (`runs/top-clock-tree.rst`); clamp input slew up to
+  1.42 ns on lane 3.
+- `pcl_top` routing: the router was stopped after three passes with 2,631
+  violations, 2,312 of them M5 end-of-line errors at the lanes' pin edge, which
+  the lane abstract causes (`runs/top-first-route.rst`). DRC shows 26 markers
+  and LVS 8 shorts there.
+- Flat timing fails by -34.1 ps setup and -27.2 ps hold.
+- Equivalence and the RTL check see the stitched scan inputs of `u_lane0` as
+  changed macro inputs; `[[inserted]]` takes only ports, so the items stay open
+  as tool rows, with the scan shift simulation standing in.
+- The structure, crossing and unread-input entries for the top were added
+  after the recorded whole run; a run with only those checks passes them.
+- The top's ECO round has no edits yet, and the top has no abstract or timing
+  views of its own.
+- `make signoff` has not run as one piece from a clean checkout. This session
+  built both levels stage by stage; the top's last three stages and its GDS
+  were run by their commands, because a changed router setting would
+  otherwise have rebuilt the signed-off lane first. `make handoff` was not
+  run.
 
 ## Using it
 
-Tools: the machine image's `yosys`, `openroad`, `verilator`, `iverilog`,
-`klayout`, and the `signoff` command, which is the project's sign-off and
-must be installed. The ASAP7 platform is read in place from
-`$FLOW_HOME/platforms/asap7`.
+Tools: the machine image's `yosys`, `openroad`, `sta`, `iverilog`,
+`verilator`, `klayout` and its Python module, and the `signoff` command, which
+is the project's sign-off and must be installed. The ASAP7 platform is read in
+place from `$FLOW_HOME/platforms/asap7`.
 
 Test command (what CI runs):
 
@@ -72,18 +100,23 @@ Test command (what CI runs):
 
 Main targets:
 
-    make lane-place top-place     # synthesis, scan swap, floorplan, grid, placement, timing report
+    make lane-final top-final     # each level from synthesis to its routed database
+    make lane-gds top-gds         # GDS of each level
     make lane-abstract            # LEF and Liberty of the lane, one session a corner
-    make ci-flow                  # the lane through placement with its checks
-    signoff run signoff/pcl_top.toml --only lock,design,bench
+    make handoff                  # GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, bump map, pin order
+    make signoff                  # every level from a clean checkout, signoff at each, own checks
+    make own-checks               # the own checks on the final netlists and sign-off runs
+    make own-checks-fail          # each own check on its spoiled inputs
+    make ci-flow                  # the lane through scan stitching with its checks
 
 `build/` is where everything is built; it may be a link to a cache folder.
 
 ## Layout
 
-- `rtl/` lane, top and shared wrappers; `tb/` the bench and corrected SRAM
-  models; `model/` the reference model and case generator; `tests/cases/`
-  generated cases and the floorplan check's spoiled inputs.
-- `constraints/` SDC by level and mode; `flow/` the Tcl flow; `scripts/` own
-  checks and small tools; `signoff/` sign-off configuration, locked limits
-  and pending list; `runs/` run table, records and pictures.
+- `rtl/` lane, top and shared wrappers; `tb/` the bench, the corrected SRAM
+  models and the netlist benches; `model/` the reference model and case
+  generator; `tests/cases/` generated cases and every own check's spoiled
+  inputs.
+- `constraints/` SDC by level and mode and the UPF; `flow/` the Tcl flow;
+  `scripts/` own checks and small tools; `signoff/` sign-off configuration,
+  locked limits and pending list; `runs/` run table, records and pictures.
