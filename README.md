@@ -38,7 +38,7 @@ figures rest on the kit's abstract, typical-only models and are estimates.
 | channels between lanes | at most 10 um, no cells | 8.64 um |
 | SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,884 instances flat) |
 | static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD |
-| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | top run's IR not read when this landed; see `signoff/pending` |
+| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | top alone: VDD and VDD_SW within the top's 1.9%, VSS 25.5% at lane 3 (fails); the sum was not taken |
 | lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,245 routed |
 | power, lane, workload at TT | none | 28.6 mW (22.7 mW of it SRAMs) |
 | isolation, lanes 2-3 at X | no unknown past a clamp | pass: lanes 0-1 traffic as expected, 196 clamp outputs known, top registers and outputs equal to a top with idle lanes 2-3 |
@@ -74,6 +74,8 @@ Open (each miss with its figure is in `signoff/pending`):
   the lane abstract causes (`runs/top-first-route.rst`). DRC shows 26 markers
   and LVS 8 shorts there.
 - Flat timing fails by -34.1 ps setup and -27.2 ps hold.
+- Static IR at the top: VSS drops 25.5% at lane 3, because the VSS grid over
+  lanes 2-3 joins the rest only through added M8 pieces.
 - Equivalence and the RTL check see the stitched scan inputs of `u_lane0` as
   changed macro inputs; `[[inserted]]` takes only ports, so the items stay open
   as tool rows, with the scan shift simulation standing in.
