@@ -46,7 +46,8 @@ Whole sign-off run
 ------------------
 
 The whole ``signoff run`` of this database (commit e01c677, with
-``--record``) passed the bench, coverage, mutants, gate simulation of the
+``--record``; its routing, levels and record checks had not finished when
+these notes were written) passed the bench, coverage, mutants, gate simulation of the
 final netlist, placement, macros, grid, antenna and power. Its misses:
 
 - ``slack``: setup -11.2 ps at SS, from ``match_ready`` to the output FIFO's
@@ -58,6 +59,9 @@ final netlist, placement, macros, grid, antenna and power. Its misses:
   shorts, both at the router's remaining violations.
 - ``equiv`` and ``rtl``: the stitched scan inputs of ``u_lane0`` differ from
   the synthesised netlist and the RTL (see ``signoff/pending``).
+- ``clocks``: 238.6 ps of clock pin slew at TT on 15 pins, and 57.1 ps of
+  port register skew at SS against 50.
+- ``ir``: 25.5% on VSS at lane 3; VDD and VDD_SW within the top's share.
 - ``structure`` and ``crossings``: the configuration had no entries for the
   top's reserved header bits, the byte address bits, the zero bits of the
   match word and its four crossings. They were added after this run, and a run

@@ -14,7 +14,10 @@ Lanes 2-3 sit on the switched rail VDD_SW.
 `pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
 in all four modes (commit `df7e81b`). **`pcl_top` is not signed off.** It is
 routed and streamed to GDS, and its whole sign-off run fails on timing, the
-clock tree and the items listed in `signoff/pending`. The RTL is frozen at
+clock tree, IR on VSS and the items listed in `signoff/pending`. That run's
+last checks (routing, levels, record) had not finished when this landed, so
+the top has no row in `runs/signoff.csv` yet; its routing misses are the
+router's own count. The RTL is frozen at
 commit `a69b075`.
 
 ## Targets and measured results
