@@ -46,9 +46,13 @@ Whole sign-off run
 ------------------
 
 The whole ``signoff run`` of this database (commit e01c677, with
-``--record``; its routing, levels and record checks had not finished when
-these notes were written) passed the bench, coverage, mutants, gate simulation of the
-final netlist, placement, macros, grid, antenna and power. Its misses:
+``--record``) ended in SIGNOFF FAIL. It passed the bench, coverage, mutants, gate simulation of the
+final netlist, placement, macros, grid, antenna, power and levels (which
+accepts the signed-off lane). Its misses:
+
+- ``routing``: 2,312 M5 end-of-line keep-out errors at the lanes' pin edge
+  (``in_key[0] and inst:u_lane0 at 6.576 214.322 um``), and the router's
+  other remaining errors.
 
 - ``slack``: setup -11.2 ps at SS, from ``match_ready`` to the output FIFO's
   clock gate enable (7 endpoints, -34.9 ps in all); hold -27.2 ps at SS and

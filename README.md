@@ -14,10 +14,9 @@ Lanes 2-3 sit on the switched rail VDD_SW.
 `pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
 in all four modes (commit `df7e81b`). **`pcl_top` is not signed off.** It is
 routed and streamed to GDS, and its whole sign-off run fails on timing, the
-clock tree, IR on VSS and the items listed in `signoff/pending`. That run's
-last checks (routing, levels, record) had not finished when this landed, so
-the top has no row in `runs/signoff.csv` yet; its routing misses are the
-router's own count. The RTL is frozen at
+clock tree, routing, IR on VSS and the items listed in `signoff/pending`
+(SIGNOFF FAIL; its figures are in `runs/signoff.csv`). Its `levels` check
+accepts the signed-off lane. The RTL is frozen at
 commit `a69b075`.
 
 ## Targets and measured results
@@ -84,6 +83,8 @@ Open (each miss with its figure is in `signoff/pending`):
   as tool rows, with the scan shift simulation standing in.
 - The structure, crossing and unread-input entries for the top were added
   after the recorded whole run; a run with only those checks passes them.
+  Rows that that run failed only because nothing failed under them have been
+  removed from `signoff/pending`.
 - The top's ECO round has no edits yet, and the top has no abstract or timing
   views of its own.
 - `make signoff` has not run as one piece from a clean checkout. This session
