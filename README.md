@@ -40,7 +40,7 @@ figures rest on the kit's abstract, typical-only models and are estimates.
 | channels between lanes | at most 10 um, no cells | 8.64 um |
 | SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,884 instances flat) |
 | static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD |
-| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | top alone: VDD and VDD_SW within the top's 1.9%, VSS 25.5% at lane 3 (fails); the sum was not taken |
+| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | VDD 1.41% and VDD_SW 1.37% at peak (1.77%, 1.71% at 1.25 x peak); VSS 25.5% at lane 3 at the top alone (fails) |
 | lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,245 routed |
 | power, lane, workload at TT | none | 28.6 mW (22.7 mW of it SRAMs) |
 | isolation, lanes 2-3 at X | no unknown past a clamp | pass: lanes 0-1 traffic as expected, 196 clamp outputs known, top registers and outputs equal to a top with idle lanes 2-3 |
