@@ -71,3 +71,82 @@ The lanes are clocked from a small tree of their own, a root under the middle
 of the lane row, a buffer under each pair and one under each lane's clock
 pin. A single buffered wire across the four lanes had given 756 ps to lane 3
 and a hold miss of 307 ps at its inputs.
+
+Balancing after the tree
+------------------------
+
+A second series of trials ran the stage on the same stitched database, at SS
+with placement parasitics and propagated clocks, and looked at the arrivals
+at the flops rather than at ``report_clock_skew``. That command pairs a flop
+with a clock gate's or a lane's clock pin and adds the uncertainty, so it
+still reads 351 ps for core_clk and 512 ps for pclk on a tree whose flops lie
+within 50 ps of each other. The tree builder's own options did not help:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - core_clk flop spread (ps)
+     - flops over 50 ps from the mean
+     - port registers from the mean, SS / FF (ps)
+     - worst clock pin slew at TT (ps)
+     - hold before repair, SS (ps)
+   * - as in the first route
+     - 170
+     - 706
+     - 92 / 79
+     - 456
+     - -162
+   * - and -balance_levels
+     - 170
+     - 706
+     - 92 / 79
+     - 456
+     - -162
+   * - sink clustering, 20 sinks in 30 um
+     - 283
+     - 1,370
+     - 118 / 103
+     - 755
+     - -253
+   * - -no_insertion_delay
+     - 262
+     - 1,253
+     - 128 / 103
+     - 463
+     - -226
+   * - tree as first, then balanced by script
+     - 50
+     - 0
+     - 13 / 24
+     - 54
+     - -76
+
+The script that the flow now runs after the tree does five things, each from
+the propagated arrivals at SS:
+
+- A BUFx16f every 60 um on the wire from each clock pin's buffer to the tree
+  builder's root, which lay 200 um away and took over 200 ps.
+- A branch of its own for every sink more than 30 um from its leaf. An
+  ungated sink is fed from the ungated buffer whose arrival matches its old
+  leaf. A gated sink only climbs its own gate's subtree, so it never leaves
+  its gate.
+- BUFx12 steps of about 25 ps at the input of each early branch below a clock
+  root. The tree builder had matched the ungated flops to the clock gates'
+  inputs, about 110 ps ahead of the gated flops.
+- The same steps in front of a clock gate whose flops are early as a group,
+  and in front of each leaf still early against the 80th percentile.
+- Buffers on each lane branch until the lane pin's arrival plus the lane's own
+  tree (249 ps, the longest clock tree path of its SS view) meets the mean of
+  the top's core_clk flops.
+
+With its timing repair, the whole stage ended at -20.6 ps setup (-91.6 ps
+before) with 9,471 hold buffers (11,516 before). Most of them are on the scan
+paths, whose SI pins the flow times for hold with the enable free. Setup before
+repair is worse than with the plain tree (-193 against -168 ps), because the
+clock gates' enable paths now start at flops that arrive with the gated flops,
+a subtree later than the gate's clock pin.
+
+On the second route's database (stitched again on the corrected lane
+abstract) the stage gives the same figures, and global routing then reads
+-70.3 ps setup and +16.2 ps hold without overflow.

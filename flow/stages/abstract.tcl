@@ -48,6 +48,49 @@ if {$view eq "lef"} {
     odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_factor 0 $out/views/$design.lef
+
+  # PIN CONTINUATIONS
+  # The lane's own M5 wire and via landing on each pin are written as obstructions touching the pin,
+  # and the top's router then flags the pin's end of line against them (2,312 EOL keep-out errors).
+  # They are the pin's own net and sit under no other wire of the top, so they are left out.
+  set handle [open $out/views/$design.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pin_boxes {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} { set section pin }
+    if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {$section eq "pin" && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend pin_boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  if {![llength $pin_boxes]} { error "abstract: no M5 pin in $out/views/$design.lef" }
+  set kept {}
+  set dropped 0
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {$section eq "obs" && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set touches 0
+      foreach box $pin_boxes {
+        lassign $box px0 py0 px1 py1
+        if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} { set touches 1 }
+      }
+      if {$touches} {
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set handle [open $out/views/$design.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "abstract: [llength $pin_boxes] M5 pin shapes, $dropped obstructions on them left out"
   exit
 }
 

@@ -1,2 +1,52 @@
-# NO EDITS
-# The first routed top leaves its misses visible; its ECO round has no edits yet.
+# TIMING REPAIR ON EXTRACTED PARASITICS
+# The global-route repair left hold misses of up to 27 ps and setup misses of 11 ps at sign-off,
+# because its estimates of the long clock leaves and of the routed data nets were off by as much. The
+# routed top is extracted here, and repair works from those parasitics at both corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/logs/eco_extracted.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/logs/eco_extracted.spef
+}
+free_scan_enable
+report_worst_slack -max
+report_worst_slack -min
+
+proc net_signature {net} {
+  lsort [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+repair_design
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10
+report_worst_slack -max
+report_worst_slack -min
+
+# CHANGED CELLS AND NETS
+# A resized cell may move in legalization and its pins change shape, so its nets are routed again.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched_nets [$iterm getNet] }
+  }
+  incr resized
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    lappend touched_nets $net
+  }
+}
+puts "eco: $resized cells resized, [llength [lsort -unique $touched_nets]] nets to route again"

@@ -92,19 +92,38 @@ pdngen
 
 # SWITCHED SUPPLY PINS
 # A macro grid takes no pin layer, so VDD_SW gets its M9 pins here, on its straps, as VDD and VSS have.
-set vdd_sw [$block findNet VDD_SW]
+# The VSS straps of the switched grids take bumps too and become VSS pins in the same way; without
+# them VSS over lanes 2-3 was fed only through the M8 bridges and dropped 25.5%.
 set m9 [[ord::get_db_tech] findLayer M9]
+set vdd_sw [$block findNet VDD_SW]
 set pin [odb::dbBTerm_create $vdd_sw VDD_SW]
 $pin setSigType POWER
 $pin setIoType INOUT
 $vdd_sw setSpecial
-foreach swire [$vdd_sw getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
-    set shape [odb::dbBPin_create $pin]
-    odb::dbBox_create $shape $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    $shape setPlacementStatus FIRM
+set vss [$block findNet VSS]
+set vss_pins [$vss getBTerms]
+if {[llength $vss_pins] != 1} { error "pdn: VSS has [llength $vss_pins] pins, one expected" }
+set vss_pin [lindex $vss_pins 0]
+set pinned {}
+foreach bpin [$vss_pin getBPins] {
+  foreach box [$bpin getBoxes] {
+    lappend pinned [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+foreach {net bterm} [list $vdd_sw $pin $vss $vss_pin] {
+  set added 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$shape in $pinned} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 {*}$shape
+      $bpin setPlacementStatus FIRM
+      incr added
+    }
+  }
+  puts "pdn: [$net getName] gets $added M9 pin shapes on the switched grids"
 }
 
 # BRIDGES

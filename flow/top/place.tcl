@@ -25,3 +25,16 @@ foreach index {2 3} {
   if {!$moved} { error "place: no clamps of lane $index" }
   puts "place: $moved clamps of lane $index under its pins"
 }
+
+# TEST MODE BUFFER
+# buffer_ports skips test_mode, which the flow's SDC holds at 0, and the port alone then drove the
+# clamps of both far lanes with 1.42 ns of slew. It gets a buffer beside its pin, and the net is
+# left free here so that repair_design buffers it across the strip. Its paths are not timed in the
+# flow, as for scan_en.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+set dbu [$block getDbUnitsPerMicron]
+set test_box [[$block findBTerm test_mode] getBBox]
+set test_x [expr {([$test_box xMin] + [$test_box xMax]) / 2.0 / $dbu}]
+set test_y [expr {([[$block getCoreArea] yMin] + $row_height_dbu) / double($dbu)}]
+insert_buffer -buffer_cell $buffer_cell -net test_mode -location [list $test_x $test_y] -buffer_name test_mode_input

@@ -27,9 +27,6 @@ set strip_margin 14.04                ;# rows above the banks keep their taps
 
 # ROUTING
 set signal_layer_max M7
-# The first full route met thousands of M5 end-of-line errors at the lanes' pin edge and had not
-# converged after two passes, so the first pass stops after two and leaves them visible.
-set route_end_iteration 2
 set clock_layer_max M7
 set pin_table flow/pins/pcl_top.pins
 
