@@ -23,7 +23,9 @@ and what is signed off.
      - layout of both levels; the top's holds the lane's layout in its four
        places
    * - ``pcl_lane.lef``
-     - the lane's abstract, with the M6 bands open
+     - the lane's abstract, with the M6 bands open; the lane's own M5 metal
+       on each pin is left out of the obstructions, so that a wire may end on
+       the pin
    * - ``pcl_lane_SS.lib``, ``pcl_lane_TT.lib``, ``pcl_lane_FF.lib``
      - the lane's timing views, each written in its own session
    * - ``pcl_top.v``, ``pcl_lane.v``

@@ -340,7 +340,9 @@ Grid:
 - The top has M7 straps over the whole die. M8 and M9 carry power only, and
   bumps land on M9 on a 50 um grid. Over lanes 2-3 the M7 to M9 straps and the
   bumps are VDD_SW and VSS, elsewhere VDD and VSS. The bump map is a committed
-  table that also gives the IR sources.
+  table. Every bump lands on an M9 strap of its net, and those straps, in both
+  grids, are the block's supply pins, from which the IR analysis feeds each
+  net.
 
 IR budget. The requirement is 3% of 0.7 V at 1.25 times the peak workload
 power. Static drop is linear in current, so this is 2.4% (16.8 mV) at the peak

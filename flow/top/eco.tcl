@@ -1,9 +1,21 @@
 # TIMING REPAIR ON EXTRACTED PARASITICS
 # The global-route repair left hold misses of up to 27 ps and setup misses of 11 ps at sign-off,
 # because its estimates of the long clock leaves and of the routed data nets were off by as much. The
-# routed top is extracted here, and repair works from those parasitics at both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/logs/eco_extracted.spef
+# routed top is extracted and repair works from those parasitics at both corners. Extraction drops
+# the router's patches from the wires it reads, so it runs in a session of its own on the routed
+# database, and this session reads its SPEF.
+set extract_script $out/logs/eco_extract.tcl
+set handle [open $extract_script w]
+puts $handle "set level $level"
+puts $handle "set out $out"
+puts $handle "source flow/common.tcl"
+puts $handle "source flow/$level/setup.tcl"
+puts $handle "set_thread_count $threads"
+puts $handle "open_stage 13_route"
+puts $handle "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
+puts $handle "write_spef $out/logs/eco_extracted.spef"
+close $handle
+exec openroad -exit -no_init -threads $threads $extract_script > $out/logs/eco_extract.log 2>@1
 foreach corner {slow fast} {
   read_spef -corner $corner $out/logs/eco_extracted.spef
 }
