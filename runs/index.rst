@@ -99,6 +99,28 @@ placed instances without taps and fillers.
      - 2,631
      - not counted
      - :doc:`top-first-route`
+   * - clean checkout, ``make signoff``
+     - both
+     - be2a729
+     - whole sign-off run at both levels
+     - lane +27.9, top -11.2 (sign-off)
+     - top -34.9
+     - lane +2.7, top -27.2 (sign-off)
+     - 0
+     - top 2,631
+     - 31,245 lane
+     - README
+   * - top second route
+     - pcl_top
+     - 69ebea9 and the ECO fix after it
+     - final database, no sign-off run
+     - +31.3 (flow)
+     - 0
+     - -10.3 (flow)
+     - 0
+     - 0
+     - not counted
+     - :doc:`top-second-route`
 
 Bench and sign-off runs that decided something:
 

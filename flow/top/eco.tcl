@@ -16,9 +16,16 @@ puts $handle "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rul
 puts $handle "write_spef $out/logs/eco_extracted.spef"
 close $handle
 exec openroad -exit -no_init -threads $threads $extract_script > $out/logs/eco_extract.log 2>@1
+
+# Nets that repair adds or changes are estimated from placement; every other net keeps its
+# extracted parasitics. The SDC is read again once they are in, so that its port delays count from
+# the mean clock arrival on the extracted clock nets, as sign-off counts them.
+set_dont_use $dont_use
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/logs/eco_extracted.spef
 }
+read_sdc $sdc
 free_scan_enable
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,89 @@
+Top, second route
+=================
+
+The second top run was built stage by stage from the frozen RTL on the
+signed-off lane, with four changes that the first route's misses called for.
+
+- The lane abstract no longer writes the lane's own M5 wire and via landing on
+  each pin as obstructions. They touched the pins, so every wire that ended on
+  a lane pin broke the M5 end-of-line keep-out against them.
+- The top's clock stage balances the tree after it is built
+  (:doc:`top-clock-tree`).
+- The VSS straps of the switched grids on M9 become VSS pins, as VDD_SW's
+  straps already were. VSS over lanes 2-3 had been fed only through the M8
+  bridges, which gave the 25.5% drop.
+- ``test_mode`` gets a buffer beside its pin. The flow's SDC holds it at 0,
+  so ``buffer_ports`` skipped it, and the port alone drove the clamps of both
+  far lanes with 1.42 ns of slew.
+
+Routing
+-------
+
+The router's first pass now ends with 36 M5 end-of-line keep-out errors
+instead of 2,339, and the route converged without a limit on its passes::
+
+   [INFO DRT-0199]   Number of violations = 5614.
+   [INFO DRT-0199]   Number of violations = 468.
+   [INFO DRT-0199]   Number of violations = 250.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+It took 46 minutes on 8 threads, against three unfinished passes before.
+
+ECO round
+---------
+
+The top's ECO round now extracts the routed database and repairs slew, setup
+and hold from those parasitics at SS and FF. Two attempts failed before it
+worked:
+
+- With the extraction in the ECO's own session, the router's first pass met
+  448,480 violations, because extraction drops the router's patches from the
+  wires that it reads. The extraction now runs in a session of its own.
+- The ECO session did not set the flow's dont-use list, and nets that repair
+  added had no parasitics (EST-0027, wire load models). Repair then put
+  HB1xp67 and HB4xp67 delay cells on the header inputs, and the flow's final
+  report read -173.6 ps of setup there. The round now sets the dont-use list,
+  estimates new nets from placement, and reads the SDC again after the SPEF.
+
+The third round found 60 slew misses on 45 nets and 48 hold endpoints, resized
+15 cells, added 15 buffers and 7 hold buffers, and rerouted 184 nets in five
+router passes to 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route (e01c677)
+     - second route
+   * - global route setup, core_clk at SS (flow)
+     - -67.3 ps
+     - -4.2 ps
+   * - hold buffers after the tree
+     - 11,516
+     - 9,471
+   * - router violations left
+     - 2,631
+     - 0
+   * - setup, extracted, before the ECO round (flow)
+     - not measured
+     - +32.1 ps
+   * - hold, extracted, before the ECO round (flow)
+     - not measured
+     - -6.0 ps
+   * - final report, func at SS and FF (flow)
+     - not kept
+     - setup +31.3 ps, hold -10.3 ps
+
+The final report's hold miss is on the header inputs at FF
+(``hdr_data[6]`` to ``u_ingress/skid_data[6]``): the ingress flops are clocked
+47 ps after the mean arrival there, and the input's minimum delay counts from
+the mean. The ECO round, which reads the SDC after the SPEF, saw +10.8 ps on
+the same paths; the final report reads the SDC before the SPEF.
+
+What was not run
+----------------
+
+When this record landed, no ``signoff`` run had been made on this database,
+and the own checks had not been run on its netlists. The top's sign-off
+figures in the README are still those of the first route.

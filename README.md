@@ -12,12 +12,15 @@ Lanes 2-3 sit on the switched rail VDD_SW.
 ![pcl_top routed: four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
 `pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
-in all four modes (commit `df7e81b`). **`pcl_top` is not signed off.** It is
-routed and streamed to GDS, and its whole sign-off run fails on timing, the
-clock tree, routing, IR on VSS and the items listed in `signoff/pending`
-(SIGNOFF FAIL; its figures are in `runs/signoff.csv`). Its `levels` check
-accepts the signed-off lane. The RTL is frozen at
-commit `a69b075`.
+in all four modes (commit `df7e81b`, and again from a clean checkout of
+commit `be2a729` by `make signoff`). **`pcl_top` is not signed off.** Its
+whole sign-off run on commit `be2a729` ends in SIGNOFF OPEN: every check that
+fails (timing, the clock tree, routing, IR on VSS, DRC, LVS and two tool rows)
+is listed in `signoff/pending`. A second top run with the corrected lane
+abstract, a balanced clock tree and a real ECO round routes without a
+violation and reads +31.3 ps setup and -10.3 ps hold in the flow's own final
+report (`runs/top-second-route.rst`); its sign-off run had not finished when
+this README was written. The RTL is frozen at commit `a69b075`.
 
 ## Targets and measured results
 
@@ -67,31 +70,37 @@ Closed:
   GDS streaming.
 - RTL freeze at `a69b075`.
 
-Open (each miss with its figure is in `signoff/pending`):
+- `make signoff` from a clean checkout of commit `be2a729`: both levels
+  rebuilt from synthesis to GDS, `signoff` at each level (lane PASS, top OPEN
+  with the figures below) and the own checks. Of those, flat timing fails as
+  listed; SLVT share, IR total, floorplan and chains, clock tree, scan shift,
+  reset, isolation and MBIST simulations pass. `make handoff` then collected
+  the views of that run under `build/handoff` without rebuilding anything.
+
+Open (each miss with its figure is in `signoff/pending`; figures from the
+clean-checkout run of `be2a729`, which repeat the recorded run of `e01c677`):
 - `pcl_top` timing: setup -11.2 ps and hold -27.2 ps, from a clock tree with
   379 ps of core_clk skew (`runs/top-clock-tree.rst`); clamp input slew up to
   1.42 ns on lane 3.
-- `pcl_top` routing: the router was stopped after three passes with 2,631
-  violations, 2,312 of them M5 end-of-line errors at the lanes' pin edge, which
-  the lane abstract causes (`runs/top-first-route.rst`). DRC shows 26 markers
-  and LVS 8 shorts there.
+- `pcl_top` routing: 2,631 router violations, 2,312 of them M5 end-of-line
+  errors at the lanes' pin edge, which the lane abstract caused
+  (`runs/top-first-route.rst`). DRC shows 26 markers and LVS 8 shorts there.
 - Flat timing fails by -34.1 ps setup and -27.2 ps hold.
 - Static IR at the top: VSS drops 25.5% at lane 3, because the VSS grid over
-  lanes 2-3 joins the rest only through added M8 pieces.
+  lanes 2-3 joined the rest only through added M8 pieces.
 - Equivalence and the RTL check see the stitched scan inputs of `u_lane0` as
-  changed macro inputs; `[[inserted]]` takes only ports, so the items stay open
-  as tool rows, with the scan shift simulation standing in.
-- The structure, crossing and unread-input entries for the top were added
-  after the recorded whole run; a run with only those checks passes them.
-  Rows that that run failed only because nothing failed under them have been
-  removed from `signoff/pending`.
-- The top's ECO round has no edits yet, and the top has no abstract or timing
-  views of its own.
-- `make signoff` has not run as one piece from a clean checkout. This session
-  built both levels stage by stage; the top's last three stages and its GDS
-  were run by their commands, because a changed router setting would
-  otherwise have rebuilt the signed-off lane first. `make handoff` was not
-  run.
+  changed macro inputs; `[[inserted]]` takes only ports (tried again with
+  signoff 1.6d), so the items stay open as tool rows, with the scan shift
+  simulation standing in.
+- The fixes for the four misses above the tool rows are in the flow since
+  commit `3f25639` (`runs/top-second-route.rst`): the lane abstract leaves the
+  lane's own metal on its pins out of the obstructions, the clock stage
+  balances the tree, the switched grids' VSS straps are VSS pins, `test_mode`
+  is buffered, and the ECO round repairs on extracted parasitics. That run's
+  database routes with 0 violations, but no sign-off run or own check on it
+  had finished when this README was written, so its figures are the flow's.
+- The top has no abstract or timing views of its own; the hand-off list asks
+  for the lane's.
 
 ## Using it
 
