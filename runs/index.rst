@@ -112,11 +112,11 @@ placed instances without taps and fillers.
      - README
    * - top second route
      - pcl_top
-     - 69ebea9 and the ECO fix after it
-     - final database, no sign-off run
-     - +31.3 (flow)
+     - 364e6e4
+     - whole sign-off run, not recorded
+     - +31.3 (sign-off)
      - 0
-     - -10.3 (flow)
+     - -9.3 (sign-off)
      - 0
      - 0
      - not counted

@@ -81,9 +81,55 @@ The final report's hold miss is on the header inputs at FF
 the mean. The ECO round, which reads the SDC after the SPEF, saw +10.8 ps on
 the same paths; the final report reads the SDC before the SPEF.
 
-What was not run
-----------------
+Whole sign-off run
+------------------
 
-When this record landed, no ``signoff`` run had been made on this database,
-and the own checks had not been run on its netlists. The top's sign-off
-figures in the README are still those of the first route.
+``signoff run signoff/pcl_top.toml`` on this database (flow as at commit
+364e6e4, not recorded in runs/signoff.csv) ended in SIGNOFF FAIL. Its
+failures under ``routing``, ``ir``, ``drc``, ``lvs`` and ``clocks`` are only
+that those checks now pass while ``signoff/pending`` still listed them; the
+rows have been removed. ``record`` failed because setup moved from the
+recorded -11.2 ps to +31.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route (e01c677, sign-off)
+     - second route (sign-off)
+   * - setup, worst over modes and corners
+     - -11.2 ps
+     - +31.3 ps
+   * - hold, worst over modes and corners
+     - -27.2 ps (56 endpoints)
+     - -9.3 ps at FF (1 endpoint, ``hdr_data[6]``)
+   * - clock pin slew at TT
+     - 238.6 ps
+     - 28.4 ps
+   * - port register skew
+     - 57.1 ps
+     - 24.3 ps
+   * - router violations
+     - 2,631
+     - 0
+   * - DRC and LVS
+     - 26 markers, 8 shorts
+     - pass
+   * - IR drop, VSS at the top
+     - 25.5%
+     - 1.07%
+   * - slew, worst
+     - 1.42 ns on 64 pins
+     - 2.30 ns on 40 pins
+
+The slew misses are the clamps' ``test_mode`` inputs. ``test_mode_input``
+stands at the pin, but the buffers that placement's repair put on its net are
+gone in the final database, so one BUFx2 drives nine loads across the strip.
+The cause was not found before this record landed.
+
+The own scan shift, reset, isolation and MBIST simulations pass on this
+database's netlists (``make netsim``), and flat timing of the top with the
+four lane netlists and their parasitics passes in every mode: +24.8 ps setup
+(func at SS) and +2.7 ps hold (FF), against -34.1 ps and -27.2 ps on the
+first route. Flat timing leaves out the port budgets, so the header input
+that misses hold at sign-off does not show there.

@@ -14,20 +14,21 @@ Lanes 2-3 sit on the switched rail VDD_SW.
 `pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
 in all four modes (commit `df7e81b`, and again from a clean checkout of
 commit `be2a729` by `make signoff`). **`pcl_top` is not signed off.** Its
-whole sign-off run on commit `be2a729` ends in SIGNOFF OPEN: every check that
-fails (timing, the clock tree, routing, IR on VSS, DRC, LVS and two tool rows)
-is listed in `signoff/pending`. A second top run with the corrected lane
-abstract, a balanced clock tree and a real ECO round routes without a
-violation and reads +31.3 ps setup and -10.3 ps hold in the flow's own final
-report (`runs/top-second-route.rst`); its sign-off run had not finished when
-this README was written. The RTL is frozen at commit `a69b075`.
+latest whole sign-off run, on the second top route (flow as at commit
+`364e6e4`), meets setup (+31.3 ps), the clock, routing, IR, DRC and LVS
+checks and the own flat timing (+24.8 ps setup, +2.7 ps hold), and misses
+hold by 9.3 ps on one header input at FF and the slew limit on the clamps' `test_mode` inputs (`runs/top-second-route.rst`). Two tool rows
+stand for equivalence and the RTL check. The RTL is frozen at commit
+`a69b075`.
 
 ## Targets and measured results
 
 Lane figures are from the whole sign-off run of commit `df7e81b`; top figures
-from the run of commit `e01c677`. Timing is the worst over all four modes
-at SS and FF with extracted parasitics and 5% OCV (10% on the SRAMs). SRAM
-figures rest on the kit's abstract, typical-only models and are estimates.
+from the whole run on the second top route (flow as at `364e6e4`). Flat timing
+is from the clean-checkout run of `be2a729` unless marked. Timing is the worst
+over all four modes at SS and FF with extracted parasitics and 5% OCV (10% on
+the SRAMs). SRAM figures rest on the kit's abstract, typical-only models and
+are estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -35,15 +36,15 @@ figures rest on the kit's abstract, typical-only models and are estimates.
 | throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (bench `two_lanes`) |
 | core_clk setup, `pcl_lane` | slack >= 0 | +27.9 ps |
 | hold, `pcl_lane` (SS and FF) | slack >= 0 | +2.7 ps |
-| core_clk setup, `pcl_top` | slack >= 0 | -11.2 ps (7 endpoints, `match_ready` to the output FIFO's clock gate) |
-| hold, `pcl_top` | slack >= 0 | -27.2 ps at SS, -12.9 ps at FF (56 endpoints) |
-| flat timing, top with four lane netlists | slack >= 0 | -34.1 ps setup, -27.2 ps hold (func and mbist at SS); shift passes |
+| core_clk setup, `pcl_top` | slack >= 0 | +31.3 ps (-11.2 ps on the first route) |
+| hold, `pcl_top` | slack >= 0 | -9.3 ps at FF, one endpoint (`hdr_data[6]`); +9.1 ps at SS |
+| flat timing, top with four lane netlists | slack >= 0 | +24.8 ps setup (func at SS), +2.7 ps hold (FF), every mode; -34.1 ps and -27.2 ps on `be2a729` |
 | starting utilization | lane 52%, top 54% | 52.0%, 54.0% |
 | die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um |
 | channels between lanes | at most 10 um, no cells | 8.64 um |
 | SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,884 instances flat) |
 | static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD |
-| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | VDD 1.41% and VDD_SW 1.37% at peak (1.77%, 1.71% at 1.25 x peak); VSS 25.5% at lane 3 at the top alone (fails) |
+| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | VDD 1.41% and VDD_SW 1.37% at peak (1.77%, 1.71% at 1.25 x peak); VSS 1.07% at the top alone (not summed with the lane) |
 | lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,245 routed |
 | power, lane, workload at TT | none | 28.6 mW (22.7 mW of it SRAMs) |
 | isolation, lanes 2-3 at X | no unknown past a clamp | pass: lanes 0-1 traffic as expected, 196 clamp outputs known, top registers and outputs equal to a top with idle lanes 2-3 |
@@ -77,28 +78,19 @@ Closed:
   reset, isolation and MBIST simulations pass. `make handoff` then collected
   the views of that run under `build/handoff` without rebuilding anything.
 
-Open (each miss with its figure is in `signoff/pending`; figures from the
-clean-checkout run of `be2a729`, which repeat the recorded run of `e01c677`):
-- `pcl_top` timing: setup -11.2 ps and hold -27.2 ps, from a clock tree with
-  379 ps of core_clk skew (`runs/top-clock-tree.rst`); clamp input slew up to
-  1.42 ns on lane 3.
-- `pcl_top` routing: 2,631 router violations, 2,312 of them M5 end-of-line
-  errors at the lanes' pin edge, which the lane abstract caused
-  (`runs/top-first-route.rst`). DRC shows 26 markers and LVS 8 shorts there.
-- Flat timing fails by -34.1 ps setup and -27.2 ps hold.
-- Static IR at the top: VSS drops 25.5% at lane 3, because the VSS grid over
-  lanes 2-3 joined the rest only through added M8 pieces.
+Open (each miss with its figure is in `signoff/pending`):
+- `pcl_top` hold: -9.3 ps at FF on one header input, whose ingress flop is
+  clocked 47 ps after the mean arrival that the input delay counts from.
+- `pcl_top` slew: up to 2.30 ns on the clamps' `test_mode` inputs. The flow
+  buffers the port, but the buffers that placement's repair put on the net
+  beyond are gone in the final database; the cause is not yet found.
 - Equivalence and the RTL check see the stitched scan inputs of `u_lane0` as
   changed macro inputs; `[[inserted]]` takes only ports (tried again with
   signoff 1.6d), so the items stay open as tool rows, with the scan shift
   simulation standing in.
-- The fixes for the four misses above the tool rows are in the flow since
-  commit `3f25639` (`runs/top-second-route.rst`): the lane abstract leaves the
-  lane's own metal on its pins out of the obstructions, the clock stage
-  balances the tree, the switched grids' VSS straps are VSS pins, `test_mode`
-  is buffered, and the ECO round repairs on extracted parasitics. That run's
-  database routes with 0 violations, but no sign-off run or own check on it
-  had finished when this README was written, so its figures are the flow's.
+- The second top route was built stage by stage with the flow as committed,
+  not by `make signoff` from a clean checkout, and its sign-off run is not in
+  `runs/signoff.csv`, which still holds the first route's figures.
 - The top has no abstract or timing views of its own; the hand-off list asks
   for the lane's.
 
