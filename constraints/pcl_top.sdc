@@ -107,15 +107,16 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # TEST
-# Scan ports have half the shift period outside. In the other modes they carry nothing that the tester
-# samples, and 10% of the period keeps them constrained while leaving time for the chain end in lane 3
-# to reach the south edge. scan_en and test_mode are held by case analysis.
-set scan_outside [expr {($timing_mode eq "shift" ? 0.5 : 0.1) * $core_period}]
+# Scan inputs feed chain k of lane 0 and count from core_clk. Each chain ends on a pclk flop of the
+# top's own segment, so the scan outputs count from pclk. In shift half the period is outside; in
+# the other modes they carry nothing that the tester samples and keep the ports' usual 40%.
+# scan_en and test_mode are held by case analysis.
+set scan_share [expr {$timing_mode eq "shift" ? 0.5 : 0.4}]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -max $scan_outside $test_inputs
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$apb_outside -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
 # core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period
@@ -129,10 +130,14 @@ set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
 # Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one.
-# Each is bounded by the core period, so that held data settles before its qualifier arrives.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]
-# The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
-# The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+# Each is bounded by the core period, so that held data settles before its qualifier arrives. In
+# shift both clocks come from the tester at the same period and the chains cross between them
+# through lock-up latches, so there the two are timed as related clocks, hold included.
+if {$timing_mode ne "shift"} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]
+  # The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+  # The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+}

@@ -100,14 +100,14 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
        reproduced here.
      - ``stalls`` (rate measured again after a long stall)
    * - S3
-     - The top's chains pass from pclk flops to core_clk flops. In shift the
+     - The top's chains pass between pclk and core_clk flops. In shift the
        two clocks come from separate pins, and a 300 ps skew makes a chain
        lose a bit, while sign-off and an aligned shift simulation pass.
      - serious
      - Flops are grouped by clock in each chain, with a lock-up latch at every
        change of clock. The shift simulation runs with the clocks skewed both
        ways.
-     - ``make scan-shift-sim`` (pclk 300 ps early and late), and
+     - ``make scan-shift-sim`` (core_clk 300 ps early and late), and
        ``make scan-shift-sim-fails``, whose lock-up latch held open loses a
        bit at 300 ps; the chain check of ``check_floorplan`` requires a latch
        at every change of clock

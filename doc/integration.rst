@@ -106,7 +106,7 @@ loaded again afterwards.
 Test
 ----
 
-Eight scan chains run from ``scan_in[k]`` through the top's chain k and chain
-k of each lane to ``scan_out[k]``. Hold ``test_mode`` at 1 during scan, which
+Eight scan chains run from ``scan_in[k]`` through chain k of each lane, lane
+0 first, and then the top's own chain k to ``scan_out[k]``. Hold ``test_mode`` at 1 during scan, which
 opens the clamps on lanes 2-3, and power both rails. ``scan_en`` is the shift
 enable and the test enable of every clock gate.

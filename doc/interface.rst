@@ -57,8 +57,8 @@ Top ports
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - eight scan chains. Chain k runs through the top's own chain k, then
-       chain k of lanes 0 to 3, to ``scan_out[k]``.
+     - eight scan chains. Chain k runs through chain k of lanes 0 to 3, then
+       the top's own chain k, to ``scan_out[k]``.
 
 Header word
 ~~~~~~~~~~~

@@ -238,7 +238,10 @@ Clocks
 
 The two clocks are asynchronous. Every crossing is a two-flop synchroniser, or
 held data qualified by one. Each is bounded by ``set_max_delay
--ignore_clock_latency`` at one core_clk period, with no clock groups. The
+-ignore_clock_latency`` at one core_clk period, with no clock groups. In scan
+shift both clocks come from the tester at 100 MHz, and there they are timed
+as related clocks, hold included, so that every path through a lock-up latch
+is checked. The
 crossing of the table loader carries the request and the acknowledge through
 synchronisers. The command, write data and read data are held stable from
 before the request rises until after the acknowledge is seen, so they are
@@ -298,8 +301,8 @@ Modes
        the ``func`` constraints, because lanes 0-1 keep running and an
        unpowered lane is not timed.
    * - ``shift``
-     - scan shift at 100 MHz on both clocks. ``scan_en`` = 1, ``test_mode`` =
-       1.
+     - scan shift at 100 MHz on both clocks, timed as related clocks.
+       ``scan_en`` = 1, ``test_mode`` = 1.
    * - ``mbist``
      - the MBIST select of every SRAM wrapper held at 1 by case analysis (the
        lane's ``bist_mode`` port, and the top's MBIST select registers), so
@@ -308,18 +311,21 @@ Modes
 Test
 ----
 
-Each lane has eight scan chains. The top runs its own chain k, then chain k of
-lanes 0 to 3, to ``scan_out[k]``, so the top has eight chains. In
-``test_mode`` the clamps are transparent and the isolation enables are
-ignored, because every chain passes through lanes 2-3.
+Each lane has eight scan chains. Top chain k enters chain k of lane 0 at
+``scan_in[k]`` and runs through lanes 0 to 3 as the RTL connects them. It then
+runs through the top's own flops to ``scan_out[k]``, so the top has eight
+chains. Stitching moves no lane scan pin off its RTL net. In ``test_mode`` the
+clamps are transparent and the isolation enables are ignored, because every
+chain passes through lanes 2-3.
 
-The top's chains hold flops of both clocks, which come from separate pins in
-shift. Each chain keeps its flops grouped by clock, and a lock-up latch is
-placed at every change of clock along a chain, so that a skew between the two
-clock pins of up to half a shift period does not lose a bit. No chain ends on
-the first stage of a synchroniser. The scan shift simulation runs every chain
-with the clocks aligned, and with core_clk 300 ps early and 300 ps late
-against pclk.
+The top's own part of a chain holds flops of both clocks, which come from
+separate pins in shift. The core_clk flops come first, so the clock does not
+change where the chain leaves lane 3. A lock-up latch clocked like the last
+core_clk flop follows, and then the pclk flops. The latch is open only while
+core_clk is low, so a skew between the two clock pins of up to half a shift
+period does not lose a bit. No chain ends on the first stage of a
+synchroniser. The scan shift simulation runs every chain with the clocks
+aligned, and with core_clk 300 ps early and 300 ps late against pclk.
 
 Power
 -----

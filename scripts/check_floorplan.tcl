@@ -368,6 +368,7 @@ if {!$stitched} {
   set chain_elements {}
   set lane_order {}
   if {$level eq "top"} { set lane_order {u_lane0 u_lane1 u_lane2 u_clamp2 u_lane3 u_clamp3} }
+  # Lanes first, then the top's own flops
   for {set k 0} {$k < $chain_count} {incr k} {
     if {[$block findBTerm "scan_out\[$k\]"] eq "NULL"} { lappend faults "no port scan_out\[$k\]"; lappend chain_elements {}; continue }
     lassign [trace_chain "scan_out\[$k\]"] elements start inverters
@@ -375,27 +376,35 @@ if {!$stitched} {
     if {$start ne "scan_in\[$k\]"} { lappend faults "chain $k starts at $start" }
     set count 0
     set latch_count 0
-    set tail {}
+    set head {}
+    set top_element ""
     foreach element $elements {
       lassign $element kind inst bit
       switch $kind {
         flop {
           incr count
           dict lappend on_chain $inst $k
-          if {[llength $tail]} { lappend faults "chain $k has [bare $inst] after [lindex $tail end]" }
+          set top_element [bare $inst]
         }
-        latch { incr latch_count }
+        latch {
+          incr latch_count
+          set top_element [bare $inst]
+        }
         lane {
-          lappend tail [bare $inst]
+          lappend head [bare $inst]
           if {$bit != $k} { lappend faults "chain $k passes [bare $inst] on scan_out\[$bit\]" }
+          if {$top_element ne ""} {
+            lappend faults "chain $k has $top_element ahead of [bare $inst]/scan_in\[$bit\]"
+            set top_element ""
+          }
         }
-        clamp { lappend tail [lindex [split [bare $inst] /] 0] }
+        clamp { lappend head [lindex [split [bare $inst] /] 0] }
       }
     }
-    if {$tail ne $lane_order} { lappend faults "chain $k passes [expr {[llength $tail] ? $tail : "no lane"}], not [expr {[llength $lane_order] ? $lane_order : "none"}]" }
+    if {$head ne $lane_order} { lappend faults "chain $k passes [expr {[llength $head] ? $head : "no lane"}], not [expr {[llength $lane_order] ? $lane_order : "none"}]" }
     lappend lengths $count
-    set through [expr {[llength $tail] ? ", then [join $tail]" : ""}]
-    puts "check_floorplan: chain $k from $start, $count flops and $latch_count [expr {$latch_count == 1 ? "latch" : "latches"}]$through, $inverters [expr {$inverters == 1 ? "inverter" : "inverters"}] (parity [expr {$inverters % 2 ? "odd" : "even"}])"
+    set through [expr {[llength $head] ? "through [join $head], then " : ""}]
+    puts "check_floorplan: chain $k from $start, ${through}$count flops and $latch_count [expr {$latch_count == 1 ? "latch" : "latches"}], $inverters [expr {$inverters == 1 ? "inverter" : "inverters"}] (parity [expr {$inverters % 2 ? "odd" : "even"}])"
   }
   set missing 0
   set repeated 0
@@ -414,15 +423,10 @@ if {!$stitched} {
     "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops, $missing flops on no chain, $repeated on more than one[expr {[llength $faults] ? ", [join [lrange $faults 0 2] {; }]" : ""}]"
 
   # CHAIN ENDS
-  # A chain's last flop is the one ahead of the scan output, or at the top ahead of the first lane.
+  # A chain's last flop is the one ahead of its scan output, at both levels.
   set faults {}
   for {set k 0} {$k < $chain_count} {incr k} {
-    set last ""
-    set elements [lindex $chain_elements $k]
-    foreach element $elements {
-      if {[lindex $element 0] in {lane clamp}} break
-      set last $element
-    }
+    set last [lindex $chain_elements $k end]
     if {[lindex $last 0] eq "flop" && [string match "*/stage1\$*" [bare [lindex $last 1]]]} {
       lappend faults "chain $k ends on [bare [lindex $last 1]]"
     }

@@ -10,8 +10,9 @@ SCALE = 1.25
 SCALED_LIMIT_PCT = 3.0
 
 # Lanes 0-1 hang on VDD at the top, lanes 2-3 on VDD_SW. The lane has one supply net, VDD, whatever
-# rail feeds it, so its own drop adds to either top rail.
-RAILS = {"VDD": ("VDD", "VDD"), "VDD_SW": ("VDD_SW", "VDD")}
+# rail feeds it, so its own drop adds to either top rail. The ground is common, and the lane's VSS
+# drop adds to the top's.
+RAILS = {"VDD": ("VDD", "VDD"), "VDD_SW": ("VDD_SW", "VDD"), "VSS": ("VSS", "VSS")}
 
 
 def fail(item, text):

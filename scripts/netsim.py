@@ -8,7 +8,7 @@ import subprocess
 import sys
 import time
 
-BUILD = "build/netsim"
+BUILD = os.environ.get("NETSIM_OUT", "build/netsim")
 MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_2048x39.v"]
 LANE_OUTPUTS_IDLE = {"lane_idle": 1}
 
@@ -223,13 +223,13 @@ def scan(args):
 
     def one(skew):
         log = os.path.join(run_dir, "shift_%+d.log" % skew)
-        text, seconds = run_bench(vvp, log, ["+pclk_skew_ps=%d" % skew], args.timeout)
+        text, seconds = run_bench(vvp, log, ["+core_skew_ps=%d" % skew], args.timeout)
         return skew, text, seconds, log
 
     failures = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for skew, text, seconds, log in pool.map(one, args.skews):
-            label = "lane" if args.level == "lane" else "top, pclk %+d ps" % skew
+            label = "lane" if args.level == "lane" else "top, core_clk %+d ps" % skew
             for line in text.splitlines():
                 if line.startswith("chain "):
                     print("  %s: %s" % (label, line))
@@ -252,7 +252,7 @@ def scan(args):
         return False, "; ".join(failures)
     if args.level == "lane":
         return True, "lane, 8 chains"
-    return True, "top with four lanes, 8 chains, pclk %s ps against core_clk" % " and ".join(
+    return True, "top with four lanes, 8 chains, core_clk %s ps against pclk" % " and ".join(
         "%+d" % skew for skew in args.skews)
 
 
@@ -510,7 +510,7 @@ def main():
     parser.add_argument("--lane-chains", default="build/lane/scan_chains.txt")
     parser.add_argument("--top-chains", default="build/top/scan_chains.txt")
     parser.add_argument("--level", choices=["lane", "top"], default="top")
-    parser.add_argument("--skews", default="0", help="pclk skews in ps, comma separated")
+    parser.add_argument("--skews", default="0", help="core_clk skews against pclk in ps, comma separated")
     parser.add_argument("--spoil", help="a case under tests/cases/ that edits a copy of a netlist")
     parser.add_argument("--fault", help="a case under tests/cases/ that places a stuck-at bit in one SRAM")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the simulation itself fails")

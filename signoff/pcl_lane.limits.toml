@@ -21,3 +21,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# 83.808 x 224.640 um, the die that gives 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18827

@@ -56,3 +56,9 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_header_two_lanes"
 max = 4.0
+
+# OUTLINE
+# 365.904 x 440.640 um, the die that gives 54% starting utilization with the lanes counted as macros
+[[goal]]
+figure = "die_area_um2"
+max = 161232

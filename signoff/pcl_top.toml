@@ -43,17 +43,8 @@ lef = "build/lane/views/pcl_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/pcl_lane_SS.lib", typical = "build/lane/views/pcl_lane_TT.lib", fast = "build/lane/views/pcl_lane_FF.lib" }
 
-# SCAN PORTS
-# Outside shift the scan inputs only reach scan-enable muxes held by case analysis, and the scan
-# outputs are test-only, so they are held to a nominal 100 ps.
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "func_iso", "mbist"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-# OTHER PORTS
-# In shift every port is timed against the 10 ns period with at least 40% of it outside.
+# PORTS
+# Every port has at least 40% of its clock's period outside, in every mode.
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 40.0]
@@ -72,7 +63,7 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each top chain changes from pclk to core_clk flops through a lock-up latch open while pclk is low"
+reason = "each top chain changes from core_clk to pclk flops through a lock-up latch open while core_clk is low"
 
 # UNREAD INPUTS
 [[allow]]

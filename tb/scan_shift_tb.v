@@ -6,23 +6,23 @@ module scan_shift_tb;
   localparam integer MAX_REPORTS = 8;
 
   // CLOCKS
-  // Both clocks shift at 100 MHz. pclk_skew_ps moves every pclk edge against core_clk.
+  // Both clocks shift at 100 MHz. core_skew_ps moves every core_clk edge against pclk.
   reg core_clk = 1'b0;
   reg pclk = 1'b0;
-  integer pclk_skew_ps = 0;
+  integer core_skew_ps = 0;
 
   always begin
-    #5.0 core_clk = 1'b1;
-    #5.0 core_clk = 1'b0;
+    #5.0 pclk = 1'b1;
+    #5.0 pclk = 1'b0;
   end
 
   initial begin
-    if (!$value$plusargs("pclk_skew_ps=%d", pclk_skew_ps))
-      pclk_skew_ps = 0;
-    #(5.0 + pclk_skew_ps / 1000.0);
+    if (!$value$plusargs("core_skew_ps=%d", core_skew_ps))
+      core_skew_ps = 0;
+    #(5.0 + core_skew_ps / 1000.0);
     forever begin
-      pclk = 1'b1;
-      #5.0 pclk = 1'b0;
+      core_clk = 1'b1;
+      #5.0 core_clk = 1'b0;
       #5.0;
     end
   end
@@ -125,8 +125,8 @@ module scan_shift_tb;
         shifts = chain_length[k] + EXTRA_SHIFTS;
     end
     model = {TOTAL_FLOPS{1'bx}};
-    $display("scan shift: %0d flops in 8 chains, %0d shifts, pclk %0d ps against core_clk",
-             TOTAL_FLOPS, shifts, pclk_skew_ps);
+    $display("scan shift: %0d flops in 8 chains, %0d shifts, core_clk %0d ps against pclk",
+             TOTAL_FLOPS, shifts, core_skew_ps);
 
     #1.0;
     scan_in = $random(seed);

@@ -20,6 +20,8 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
+# Port delays count from the mean clock arrival on the extracted clock nets, as sign-off reads them.
+read_sdc $sdc
 
 # ROUTED TIMING
 # Slow and fast corners, propagated clocks, the SDC of the main mode.

@@ -158,17 +158,36 @@ if {$level eq "top"} {
 set flops 0
 set lockups 0
 for {set k 0} {$k < $chains} {incr k} {
-  set previous [inside_net "scan_in\[$k\]"]
   set index 0
-  set segments [list [lindex $core_chains $k]]
   if {$level eq "top"} {
-    set segments [list [lindex $pclk_chains $k] [lindex $core_chains $k]]
+    # Chain k enters lane 0 from its port and runs through lanes 0 to 3 as the RTL joins them. The
+    # top's own flops follow on the net that the RTL leads to scan_out[k], core_clk flops first.
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+      puts $chain_file "$k $index $lane lane"
+      incr index
+    }
+    set previous [inside_net "scan_out\[$k\]"]
+    set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+    if {$previous eq $port_net} {
+      # Without a port buffer, lane 3's side moves to a net of its own, which drive_port leaves alone.
+      set previous [odb::dbNet_create $block "scan_lanes_$k"]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    }
+    set segments [list [lindex $core_chains $k] [lindex $pclk_chains $k]]
+  } else {
+    set previous [inside_net "scan_in\[$k\]"]
+    set segments [list [lindex $core_chains $k]]
   }
+
+  set first_segment 1
   foreach segment $segments {
-    if {$index > 0} {
-      # Lock-up latch from the pclk segment to the core_clk segment. It is open while pclk is low,
-      # so the core_clk flop after it takes the bit half a shift period late, whatever the skew
-      # between the two clock pins.
+    if {!$first_segment} {
+      # Lock-up latch from the core_clk segment to the pclk segment, on the last core_clk flop's
+      # clock. It is open only while core_clk is low, so the pclk flop after it sees a new bit half
+      # a shift period after the launch, whatever the skew between the two clock pins.
       set last [$block findInst $last_name]
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
       $latch setLocation {*}[$last getLocation]
@@ -180,6 +199,7 @@ for {set k 0} {$k < $chains} {incr k} {
       incr index
       incr lockups
     }
+    set first_segment 0
     foreach inst $segment {
       set si [$inst findITerm SI]
       $si disconnect
@@ -191,19 +211,7 @@ for {set k 0} {$k < $chains} {incr k} {
       incr flops
     }
   }
-
-  # The top's chain k goes on through chain k of each lane in turn; the RTL joins the lanes.
-  if {$level eq "top"} {
-    set lane_in [[$block findInst u_lane0] findITerm "scan_in\[$k\]"]
-    $lane_in disconnect
-    $lane_in connect $previous
-    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-      puts $chain_file "$k $index $lane lane"
-      incr index
-    }
-  } else {
-    drive_port "scan_out\[$k\]" $previous
-  }
+  drive_port "scan_out\[$k\]" $previous
 }
 close $chain_file
 puts "stitch: $flops flops and $lockups lock-up latches in $chains chains"
