@@ -258,8 +258,46 @@ ir-total:
 clock-tree: $(LANE_OUT)/$(CLOCK_STAGE).odb $(TOP_OUT)/$(CLOCK_STAGE).odb
 	@LANE_ODB=$(LANE_OUT)/$(CLOCK_STAGE).odb TOP_ODB=$(TOP_OUT)/$(CLOCK_STAGE).odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/clock_tree bash scripts/clock_tree.sh
 
-own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim
+own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim exception-endpoints
 .PHONY: flat-timing slvt-share ir-total clock-tree own-checks
+
+# TIMING EXCEPTIONS
+# The endpoints that each exception of both SDCs covers, in every mode, on the final databases with
+# their SPEF. One session a level and mode, then a last one that prints the rows of the exception
+# table in the specification and fails if any session failed or printed no verdict.
+TOP_ODB ?= $(TOP_OUT)/final.odb
+TOP_SPEF ?= $(TOP_OUT)/final.spef
+LANE_ODB ?= $(LANE_OUT)/final.odb
+LANE_SPEF ?= $(LANE_OUT)/final.spef
+EXCEPTIONS_OUT ?= $(CHECKS_OUT)/exception_endpoints
+
+exception-endpoints:
+	@mkdir -p $(EXCEPTIONS_OUT)
+	@status=0; \
+	for level in lane top; do \
+	  for mode in $(MODES); do \
+	    odb=$(LANE_ODB); spef=$(LANE_SPEF); \
+	    if [ $$level = top ]; then odb=$(TOP_ODB); spef=$(TOP_SPEF); fi; \
+	    log=$(EXCEPTIONS_OUT)/$${level}_$$mode.log; \
+	    rm -f $(EXCEPTIONS_OUT)/$${level}_$$mode.tsv; \
+	    LEVEL=$$level ODB=$$odb SPEF=$$spef LANE_OUT=$(LANE_OUT) SIGNOFF_MODE=$$mode REPORT_DIR=$(EXCEPTIONS_OUT) \
+	      timeout 1800 $(OPENROAD) scripts/exception_endpoints.tcl > $$log 2>&1 || status=1; \
+	    grep "^exception_endpoints: $$level $$mode \|^exception_endpoints: \(PASS\|FAIL\)" $$log \
+	      || { echo "exception_endpoints: FAIL $$level $$mode: no verdict, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	TABLE=$(EXCEPTIONS_OUT)/table.rst REPORT_DIR=$(EXCEPTIONS_OUT) $(OPENROAD) scripts/exception_endpoints.tcl \
+	  > $(EXCEPTIONS_OUT)/table.log 2>&1 || status=1; \
+	cat $(EXCEPTIONS_OUT)/table.rst 2>/dev/null; \
+	grep "^exception_endpoints: \(PASS\|FAIL\)" $(EXCEPTIONS_OUT)/table.log \
+	  || { echo "exception_endpoints: FAIL table: no verdict, see $(EXCEPTIONS_OUT)/table.log"; status=1; }; \
+	exit $$status
+
+# A blanket false path added to the top in func.
+EXCEPTION_ENDPOINTS_CASES = $(wildcard tests/cases/exception_endpoints_*.tcl)
+exception-endpoints-fails:
+	$(call spoiled_cases,exception_endpoints,$(EXCEPTION_ENDPOINTS_CASES),LEVEL=top ODB=$(TOP_ODB) SPEF=$(TOP_SPEF) LANE_OUT=$(LANE_OUT) SIGNOFF_MODE=func REPORT_DIR=$(CHECKS_OUT)/spoiled/exception_endpoints SPOIL=$$case $(OPENROAD) scripts/exception_endpoints.tcl)
+.PHONY: exception-endpoints exception-endpoints-fails
 
 # SPOILED CASES
 # Each case spoils one input in memory, and its first line names the item on which the check must
@@ -318,7 +356,7 @@ ir-total-fails:
 	done
 	@echo "ir_total gave the expected verdict on each of $(words $(IR_TOTAL_CASES)) cases"
 
-own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails netsim-fails
+own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails netsim-fails exception-endpoints-fails
 .PHONY: flat-timing-fails slvt-share-fails top-check-floorplan-fails clock-tree-fails ir-total-fails own-checks-fail
 
 # SCAN CHAINS

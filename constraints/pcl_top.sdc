@@ -140,4 +140,13 @@ if {$timing_mode ne "shift"} {
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
   # The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+} else {
+  # Scan shift: scan_en selects SI at every flop, so a crossing's D pin captures nothing, while the
+  # kit's scan flops keep an unconditional hold check on D. Only those D pins lose the hold check
+  # between the clocks; SI pins and the lock-up latches keep it.
+  set_false_path -hold -from [get_clocks pclk] \
+    -to [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
+  # Scan shift: as above, for crossings into pclk flops.
+  set_false_path -hold -from [get_clocks core_clk] \
+    -to [get_pins -of_objects [all_registers -edge_triggered -clock pclk] -filter "lib_pin_name == D"]
 }

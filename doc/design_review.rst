@@ -129,3 +129,85 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - A lane MBIST start needs the lane out of reset and isolation. Setting
        its reset or isolation is refused while its MBIST runs.
      - ``refused``
+
+Findings after the second top route
+-----------------------------------
+
+Reading the second top route and its sign-off run gave the cases below. Each
+is fixed in the flow, the constraints or the bench, and covered by the run
+named in the last column. "Closing run" is the ``make signoff`` run recorded
+in ``runs/closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Hold misses by 9.3 ps at FF from ``hdr_data[6]`` into the ingress
+       skid register, while the ECO round saw +42.6 ps on the same path. The
+       ECO round extracted the routed database before its own rerouting, and
+       the rerouting removed 14 fF of coupling from the input's net.
+     - serious
+     - The ECO stage repairs in rounds. Each round extracts the current
+       routed database in a session of its own and reads the SDC after the
+       SPEF, as sign-off does. A second round runs when the first one's
+       rerouting left a miss. The final report reads the SDC after the SPEF.
+     - closing run, hold at FF and SS in every mode at both levels
+   * - F2
+     - One BUFx2 at the ``test_mode`` pin drives the clamp controls of lanes
+       2-3 across the strip, with 2.30 ns of slew. The net is constant in
+       every mode, so no timing repair buffers it.
+     - serious
+     - ``test_mode`` and the isolation enables of lanes 2-3 get placed buffer
+       trees to each lane's pin and clamp control, with a repeater every
+       100 um, kept by dont_touch.
+     - closing run, electrical at the top
+   * - F3
+     - Stitching leads each top chain into ``u_lane0/scan_in``, a lane input
+       that the RTL ties to the port, so equivalence and the RTL check see
+       eight lane inputs change.
+     - minor
+     - Each chain runs through lanes 0 to 3 first and then through the top's
+       own flops, so only the scan ports change.
+     - closing run, equiv and rtl; ``make top-check-chains`` and
+       ``make scan-shift-sim``
+   * - F4
+     - The crossing bounds apply in shift too, so the hold check through the
+       lock-up latches between the two clocks is never made.
+     - serious
+     - In shift the two clocks are timed as related clocks. The crossing
+       bounds stay in the other modes.
+     - closing run, hold in shift at FF and SS
+   * - F5
+     - Sign-off counts 14 exceptions and 1,656 excepted endpoints at the
+       top, and no document gives what each exception covers.
+     - minor
+     - The specification lists every exception with its reason and the
+       endpoints it covers in each mode (Timing exceptions).
+     - ``make exception-endpoints``
+   * - F6
+     - ``ir_total`` adds the lane's drop to the top's on VDD and VDD_SW
+       only, so a ground drop over the shared limit passes.
+     - minor
+     - VSS is summed and judged like the supplies.
+     - ``make ir-total``, ``make ir-total-fails`` (case ``over_ground``)
+   * - F7
+     - Lane mutant 101 (first-level ``b_valid`` stuck at 1) survives and is
+       not shown equivalent.
+     - minor
+     - Not fixed. No bench case was found that reaches a merge step with
+       field 1's head invalid, and a bounded proof of fetchers 0-1 with the
+       unit found none within 21 cycles of reset. No unbounded proof exists,
+       so the mutant stays listed as a survivor.
+     - ``tests/formal`` (bounded only), ``signoff`` mutants at the lane
+   * - F8
+     - Lane hold at sign-off is +2.7 ps, and hold inside a lane reads a few
+       ps worse in flat timing.
+     - minor
+     - The ECO rounds repair hold with a 10 ps margin at both levels.
+     - closing run, hold at both levels and ``make flat-timing``

@@ -492,3 +492,183 @@ wire. The known long paths and their fix in the RTL:
 
 SLVT is at most 28% of instances. The flow starts with RVT and LVT, and SLVT
 is allowed only in repair.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The lane's SDC has case analysis only. The top's SDC adds a bound on each raw
+reset and on the crossings between core_clk and pclk, each with a hold check
+removed. Neither SDC has a multicycle path, a disabled arc or a clock group.
+
+The table gives each exception with the reason written beside it in the SDC,
+and the number of endpoints that it covers in each mode. A path exception
+covers every endpoint of a path that its ``-from``, ``-through`` and ``-to``
+select once all path exceptions are removed, at the check that it changes
+(setup for ``set_max_delay``, hold for ``set_false_path -hold``). A case value
+covers every endpoint that the held pin reaches once it is released. A dash
+means that the command is not executed in that mode. At the lane, func_iso
+reads the func constraints.
+
+The figures come from ``make exception-endpoints`` on the final databases of
+commit 32792ec (the second top route and the lane that it places), read with
+their SPEF at the slow corner. The same target prints these rows again from a
+later run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 6 6 6 6
+
+   * - exception
+     - reason
+     - func
+     - func_iso
+     - shift
+     - mbist
+   * - ``set_case_analysis 1 [get_ports scan_en]`` (pcl_lane.sdc:31)
+     - Scan shift: every flop takes SI and every clock gate is open.
+     - --
+     - --
+     - 4205
+     - --
+   * - ``set_case_analysis 1 [get_ports test_mode]`` (pcl_lane.sdc:33)
+     - Scan shift: test mode is held for the whole test.
+     - --
+     - --
+     - 0
+     - --
+   * - ``set_case_analysis 0 [get_ports scan_en]`` (pcl_lane.sdc:36)
+     - Functional and MBIST modes: scan shift is off.
+     - 4205
+     - 4205
+     - --
+     - 4205
+   * - ``set_case_analysis 0 [get_ports test_mode]`` (pcl_lane.sdc:38)
+     - Functional and MBIST modes: test mode is off.
+     - 0
+     - 0
+     - --
+     - 0
+   * - ``set_case_analysis 1 [get_ports bist_mode]`` (pcl_lane.sdc:42)
+     - MBIST: the SRAM input muxes are held on the MBIST side, so that its paths are the ones timed.
+     - --
+     - --
+     - --
+     - 1
+   * - ``set_case_analysis 1 [get_ports scan_en]`` (pcl_top.sdc:33)
+     - Scan shift: every flop takes SI and every clock gate is open.
+     - --
+     - --
+     - 4932
+     - --
+   * - ``set_case_analysis 1 [get_ports test_mode]`` (pcl_top.sdc:35)
+     - Scan shift: test mode is held for the whole test, which also opens the clamps.
+     - --
+     - --
+     - 78
+     - --
+   * - ``set_case_analysis 0 [get_ports scan_en]`` (pcl_top.sdc:38)
+     - Functional and MBIST modes: scan shift is off.
+     - 4932
+     - 4932
+     - --
+     - 4932
+   * - ``set_case_analysis 0 [get_ports test_mode]`` (pcl_top.sdc:40)
+     - Functional and MBIST modes: test mode is off.
+     - 142
+     - 140
+     - --
+     - 142
+   * - ``set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin`` (pcl_top.sdc:62)
+     - Lanes 2-3 isolated: their isolation enables hold the clamps closed, so nothing from the unpowered lanes is timed.
+     - --
+     - 192
+     - --
+     - --
+   * - ``set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin`` (pcl_top.sdc:69)
+     - MBIST: the MBIST selects of every lane and of the rule banks are held at 1, so that the SRAM input muxes are timed on the MBIST side.
+     - --
+     - --
+     - --
+     - 166
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]`` (pcl_top.sdc:123)
+     - core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period and has no hold check, because it is asynchronous to that clock.
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``set_false_path -hold -from [get_ports core_rst_n]`` (pcl_top.sdc:125)
+     - core_rst_n is asynchronous to core_clk: its synchroniser takes any arrival, so hold is not checked.
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]`` (pcl_top.sdc:126)
+     - core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period and has no hold check, because it is asynchronous to that clock.
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``set_false_path -hold -from [get_ports presetn]`` (pcl_top.sdc:128)
+     - presetn is asynchronous to pclk: its synchroniser takes any arrival, so hold is not checked.
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:133)
+     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives.
+     - 98
+     - 98
+     - 3
+     - 98
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:134)
+     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives.
+     - 107
+     - 107
+     - 3
+     - 107
+   * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:136)
+     - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
+     - 98
+     - 98
+     - 3
+     - 98
+   * - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:138)
+     - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
+     - 107
+     - 107
+     - 3
+     - 107
+
+The check sorts every endpoint that a path exception covers into one of these
+classes:
+
+- reset synchroniser input: ``core_rst_n`` or ``presetn`` at ``stage1`` of
+  ``u_core_reset`` or ``u_apb_reset``.
+- synchroniser input: the other clock at ``stage1`` of a ``pcl_sync``
+  (``u_req_sync``, ``u_ack_sync``).
+- held data: the other clock at a register or clock gate enable that a path
+  from ``stage2`` of a synchroniser of its own clock also reaches, directly or
+  through the enable of the register's clock gate. These are the 89
+  ``copy_*`` bits of the table loader, and ``prdata_q``, ``tbl_rdata_q``,
+  ``pslverr_q`` and the enable of ``u_rdata_gate`` (98 endpoints) on the APB
+  side.
+- idle scan input: the SI pin of a flop whose scan enable is held at 0, so the
+  flop takes D. These are the eight chain joins between the clocks.
+
+In func, func_iso and mbist every covered endpoint is in one of these classes,
+so each covered path is a reset synchroniser input or a crossing between the
+two clocks. The check fails on any other endpoint, and on an exception command
+that it cannot parse.
+
+In shift the crossing exceptions also cover three scan paths: the lock-up
+latches ``scan_lockup_5`` and ``scan_lockup_6`` to the SI pins of the next
+core_clk flops, and ``scan_in[0]`` to the SI pin of the first pclk flop
+(``u_apb_reset/stage1``). In shift both clocks come from the tester, so these
+are timed paths that the crossing section should not relax, and the check
+fails in shift until that section leaves shift out. The other six lock-up
+latch joins and seven ``scan_in`` paths have no check at the SI pin in shift,
+with or without the exceptions, so no exception covers them. Why these SI
+pins are unchecked in shift has not been looked into.
+
+The lane's ``set_case_analysis`` on ``test_mode`` covers no endpoint, because
+the lane does not read that input.
