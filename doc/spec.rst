@@ -340,6 +340,11 @@ output of ``u_lane2`` and ``u_lane3``, placed in the top's rows at the lane's
 south edge. Their enable comes from the always-on isolation register, so the
 outputs of an unpowered lane read as those of an idle lane.
 
+The clamp controls are constant in every mode, so no timing repair buffers
+them. ``test_mode`` and each isolation enable therefore get a buffer tree of
+their own at placement: a buffer beside each lane's clamp controls (and its
+``test_mode`` pin) and a repeater every 100 um back to the driver.
+
 Grid:
 
 - The lane has M1/M2 rails and M5/M6 straps, with its supply pins on M6.
