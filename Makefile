@@ -74,7 +74,7 @@ $(eval $(call openroad_stage,$(1),macros,4_macros.odb,3_floorplan.odb,flow/$(1)/
 $(eval $(call openroad_stage,$(1),pins,5_pins.odb,4_macros.odb,flow/pins/pcl_$(1).pins))
 $(eval $(call openroad_stage,$(1),taps,6_taps.odb,5_pins.odb,))
 $(eval $(call openroad_stage,$(1),pdn,7_pdn.odb,6_taps.odb,flow/$(1)/pdn.tcl $(2)))
-$(eval $(call openroad_stage,$(1),gplace,8_gplace.odb,7_pdn.odb,))
+$(eval $(call openroad_stage,$(1),gplace,8_gplace.odb,7_pdn.odb,$(wildcard flow/$(1)/place.tcl)))
 $(eval $(call openroad_stage,$(1),dplace,9_dplace.odb,8_gplace.odb,))
 $(eval $(call openroad_stage,$(1),report,placed_timing_$(MODE).rpt,9_dplace.odb,))
 $(eval $(call openroad_stage,$(1),stitch,10_stitch.odb,9_dplace.odb,))

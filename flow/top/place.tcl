@@ -124,6 +124,8 @@ foreach index {2 3} {
   if {![llength $loads]} { error "place: the isolation enable of lane $index reaches no clamp" }
   clamp_branch $isolate_net $loads isolate_lane$index
 }
+# global_connect skips dont_touch cells, so the buffers' supply pins are connected first.
+global_connect
 foreach buffer $control_buffers {
   $buffer setDoNotTouch 1
 }
