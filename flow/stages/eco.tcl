@@ -56,9 +56,9 @@ finish_round edits
 # because its estimates of long clock leaves and of routed data nets were off by as much. Each
 # round extracts the routed database and repairs from those parasitics at both corners, the SDC
 # read after them as sign-off reads it. Extraction drops the router's patches from the wires it
-# reads, so it runs in a session of its own on a copy written here. A second round runs only if
-# the first one's routing left a miss, since rerouting changes the coupling of neighbouring nets
-# (a header input lost 50 ps of hold that way).
+# reads, so it runs in a session of its own on a copy written here. Another round, up to three,
+# runs only if the last one's routing left a miss, since rerouting changes the coupling of
+# neighbouring nets (a header input lost 50 ps of hold that way, and 10 ps after the first round).
 proc extract_copy {name} {
   set copy $::out/logs/eco_$name.odb
   write_db $copy
@@ -112,16 +112,82 @@ proc changed_nets {masters signatures} {
   return $resized
 }
 
+# SLEW ON THE EXTRACTED VIEW
+# repair_design finds the slew misses of routed nets from their extracted parasitics, but sizes and
+# buffers them by its own wire estimates, which put them under the limit. At the top that left 25
+# misses of up to 126 ps on BUFx2 and INVx3 drivers of the table loader's broadcast to the lanes.
+# Each driver still over the limit takes the next larger cell of its family, until none is.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc next_size {cell} {
+  if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [get_name $cell] -> family flavour]} { return "" }
+  set ports [lsort [lmap port [get_lib_pins -of_objects $cell] { get_name $port }]]
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  foreach candidate [get_lib_cells */${family}x*${flavour}] {
+    set name [get_name $candidate]
+    if {![regexp "^[string map {. \\.} $family]x\[0-9p\]+f?$flavour\$" $name]} continue
+    if {[lsearch -glob $::dont_use $name] >= 0} continue
+    if {[lsort [lmap port [get_lib_pins -of_objects $candidate] { get_name $port }]] ne $ports} continue
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+      set best $name
+      set best_area $candidate_area
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers {} {
+  set sized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      if {[llength $pin] == 1} { lappend drivers [get_full_name [get_cells -of_objects $pin]] }
+    }
+    set changed 0
+    foreach inst [lsort -unique $drivers] {
+      set cell [get_lib_cells -of_objects [get_cells $inst]]
+      set larger [next_size $cell]
+      if {$larger eq ""} {
+        puts "eco: $inst ([get_name $cell]) misses slew and has no larger cell"
+        continue
+      }
+      replace_cell $inst $larger
+      incr changed
+    }
+    incr sized $changed
+    if {!$changed} break
+  }
+  puts "eco: $sized drivers upsized for slew, [llength [slew_violators]] slew misses left"
+  return $sized
+}
+
 # Hold keeps a margin, because hold inside a lane reads a few ps worse in flat timing than alone.
 set hold_margin 10
 set setup_margin 5
 set hold_floor 4
-foreach round {1 2} {
+foreach round {1 2 3} {
   read_extracted [extract_copy round$round]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= $hold_floor} break
+  set slew_misses [llength [slew_violators]]
+  puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps, %d slew misses" $round $setup_slack $hold_slack $slew_misses]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= $hold_floor && !$slew_misses} break
 
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -135,6 +201,7 @@ foreach round {1 2} {
 
   start_round
   repair_design
+  upsize_slew_drivers
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   report_worst_slack -max
   report_worst_slack -min
