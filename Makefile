@@ -102,6 +102,38 @@ $(LANE_OUT)/views/pcl_lane_%.lib: $(call hashed,$(LANE_OUT),flow/stages/abstract
 lane-abstract: $(LANE_VIEWS)
 .PHONY: lane-abstract
 
+# TOP ABSTRACT
+# The block as chip integration places it twice on the chip: its own abstract, with the M8-M9 straps
+# and the bump sites as supply pins, and its Liberty, one session a corner as for the lane.
+TOP_VIEWS = $(TOP_OUT)/views/pcl_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/views/pcl_top_$(corner).lib)
+$(TOP_OUT)/views/pcl_top.lef: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl $(top_FILES) flow/bumps.csv $(TOP_OUT)/final.odb)
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "top: abstract"
+	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=lef $(OPENROAD) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_lef.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/abstract_lef.log; exit 1; }
+$(TOP_OUT)/views/pcl_top_%.lib: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl $(top_FILES) $(TOP_OUT)/final.odb)
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "top: timing view $*"
+	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=$* $(OPENROAD) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(TOP_OUT)/logs/abstract_$*.log | tail -20; exit 1; }
+top-abstract: $(TOP_VIEWS)
+.PHONY: top-abstract
+
+# The top's views under a wrapper, at SS and FF, against flat timing of the whole netlist. The table
+# goes to $(CHECKS_OUT)/top_views/table.txt.
+TOP_VIEWS_OUT ?= $(CHECKS_OUT)/top_views
+TOP_VIEWS_CHECK = TOP_VIEWS_DIR=$(TOP_OUT)/views TOP_NETLIST=$(TOP_OUT)/final.v LANE_NETLIST=$(LANE_OUT)/final.v \
+  TOP_SPEF=$(TOP_OUT)/final.spef LANE_SPEF=$(LANE_OUT)/final.spef THREADS=$(THREADS)
+top-views-check: $(TOP_VIEWS)
+	@$(TOP_VIEWS_CHECK) REPORT_DIR=$(TOP_VIEWS_OUT) bash scripts/top_views_check.sh
+
+# Each case spoils the view in the wrapper session at SS, and its first line names the port group
+# that must then fail. The flat slacks are those of the last top-views-check run, which must come first.
+TOP_VIEWS_CASES = $(wildcard tests/cases/top_views_*.tcl)
+top-views-check-fails: $(TOP_VIEWS)
+	$(call spoiled_cases,top_views,$(TOP_VIEWS_CASES),$(TOP_VIEWS_CHECK) CORNERS=SS FLAT_FROM=$(TOP_VIEWS_OUT) REPORT_DIR=$(CHECKS_OUT)/spoiled/top_views SPOIL=$$case bash scripts/top_views_check.sh)
+.PHONY: top-views-check top-views-check-fails
+
 # FLOW CHECKS
 # Each mode's SDC on the placed database: no unmatched name, no unconstrained endpoint; macros legal;
 # every supply pin connected.
@@ -258,7 +290,7 @@ ir-total:
 clock-tree: $(LANE_OUT)/$(CLOCK_STAGE).odb $(TOP_OUT)/$(CLOCK_STAGE).odb
 	@LANE_ODB=$(LANE_OUT)/$(CLOCK_STAGE).odb TOP_ODB=$(TOP_OUT)/$(CLOCK_STAGE).odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/clock_tree bash scripts/clock_tree.sh
 
-own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim exception-endpoints
+own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim exception-endpoints upf-check top-views-check
 .PHONY: flat-timing slvt-share ir-total clock-tree own-checks
 
 # TIMING EXCEPTIONS
@@ -356,7 +388,7 @@ ir-total-fails:
 	done
 	@echo "ir_total gave the expected verdict on each of $(words $(IR_TOTAL_CASES)) cases"
 
-own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails netsim-fails exception-endpoints-fails
+own-checks-fail: flat-timing-fails slvt-share-fails ir-total-fails check-floorplan-fails top-check-floorplan-fails check-chains-fails top-check-chains-fails clock-tree-fails netsim-fails exception-endpoints-fails upf-check-fails top-views-check-fails
 .PHONY: flat-timing-fails slvt-share-fails top-check-floorplan-fails clock-tree-fails ir-total-fails own-checks-fail
 
 # SCAN CHAINS
@@ -430,21 +462,104 @@ netsim-fails: scan-shift-sim-fails reset-x-sim-fails isolation-sim-fails mbist-s
 .PHONY: mbist-sim mbist-sim-fails netsim netsim-fails
 
 # HAND-OFF VIEWS
-# What chip integration takes: per level the GDS, netlist, SPEF and SDC, the lane's abstract and
-# Liberty, the UPF, the bump map and the pin order.
+# What chip integration takes from the signed-off run: per level the GDS, LEF, Liberty, netlist, SPEF
+# and a plain SDC for each mode, both pin tables, and the top's UPF and bump map. MANIFEST lists every
+# file with its hash, the commit and the sign-off report of each level.
 HANDOFF ?= build/handoff
-handoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds $(LANE_VIEWS)
+
+# The final stage writes the netlist and SPEF beside its database.
+$(LANE_OUT)/final.v $(LANE_OUT)/final.spef: $(LANE_OUT)/final.odb ;
+$(TOP_OUT)/final.v $(TOP_OUT)/final.spef: $(TOP_OUT)/final.odb ;
+
+# $(call handoff_sdc_rule,LEVEL)
+define handoff_sdc_rule
+$($(1)_OUT)/sdc/pcl_$(1)_%.sdc: scripts/handoff_sdc.tcl $($(1)_FILES) $($(1)_OUT)/final.odb $($(1)_OUT)/final.spef
+	@mkdir -p $$(@D) $($(1)_OUT)/logs
+	@echo "$(1): hand-off sdc $$*"
+	@LEVEL=$(1) OUT=$($(1)_OUT) LANE_OUT=$(LANE_OUT) SIGNOFF_MODE=$$* SDC_OUT=$$@ THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/handoff_sdc.tcl > $($(1)_OUT)/logs/handoff_sdc_$$*.log 2>&1 \
+	  || { grep -v STA-1212 $($(1)_OUT)/logs/handoff_sdc_$$*.log | tail -20; exit 1; }
+endef
+$(eval $(call handoff_sdc_rule,lane))
+$(eval $(call handoff_sdc_rule,top))
+LANE_HANDOFF_SDC = $(foreach mode,$(MODES),$(LANE_OUT)/sdc/pcl_lane_$(mode).sdc)
+TOP_HANDOFF_SDC = $(foreach mode,$(MODES),$(TOP_OUT)/sdc/pcl_top_$(mode).sdc)
+
+HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
+  --lane-report $(LANE_RUN)/report.json --top-report $(TOP_RUN)/report.json \
+  --lane-odb $(LANE_OUT)/final.odb --top-odb $(TOP_OUT)/final.odb --modes "$(MODES)" --corners "$(VIEW_CORNERS)"
+
+handoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds $(LANE_VIEWS) $(TOP_VIEWS) $(LANE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) \
+  $(LANE_OUT)/final.v $(LANE_OUT)/final.spef $(TOP_OUT)/final.v $(TOP_OUT)/final.spef
+	@rm -rf $(HANDOFF)/pcl_lane $(HANDOFF)/pcl_top $(HANDOFF)/MANIFEST
 	@mkdir -p $(HANDOFF)/pcl_lane $(HANDOFF)/pcl_top
 	cp $(LANE_OUT)/final.gds $(HANDOFF)/pcl_lane/pcl_lane.gds
 	cp $(LANE_OUT)/final.v $(HANDOFF)/pcl_lane/pcl_lane.v
 	cp $(LANE_OUT)/final.spef $(HANDOFF)/pcl_lane/pcl_lane.spef
-	cp $(LANE_VIEWS) constraints/pcl_lane.sdc flow/pins/pcl_lane.pins $(HANDOFF)/pcl_lane/
+	cp $(LANE_VIEWS) $(LANE_HANDOFF_SDC) flow/pins/pcl_lane.pins $(HANDOFF)/pcl_lane/
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/pcl_top/pcl_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/pcl_top/pcl_top.v
 	cp $(TOP_OUT)/final.spef $(HANDOFF)/pcl_top/pcl_top.spef
-	cp constraints/pcl_top.sdc constraints/pcl_top.upf flow/pins/pcl_top.pins flow/bumps.csv $(HANDOFF)/pcl_top/
-	@ls -l $(HANDOFF)/pcl_lane $(HANDOFF)/pcl_top
-.PHONY: handoff
+	cp $(TOP_VIEWS) $(TOP_HANDOFF_SDC) constraints/pcl_top.upf flow/pins/pcl_top.pins $(HANDOFF)/pcl_top/
+	cp flow/bumps.csv $(HANDOFF)/pcl_top/pcl_top_bumps.csv
+	@$(HANDOFF_MANIFEST)
+
+# Each case under tests/cases/handoff_* spoils one input of the manifest in memory, on the hand-off
+# that make handoff collected. The unspoiled hand-off must pass first, and then each case must fail
+# with the message that its first line gives.
+HANDOFF_CASES = $(wildcard tests/cases/handoff_*.txt)
+handoff-fails:
+	@test -n "$(HANDOFF_CASES)"
+	@mkdir -p $(CHECKS_OUT)/spoiled
+	@$(HANDOFF_MANIFEST) --manifest $(CHECKS_OUT)/spoiled/handoff_MANIFEST \
+	  || { echo "handoff_manifest failed on the unspoiled hand-off in $(HANDOFF)"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  message=$$(head -1 $$case | sed -n 's/^# //p'); \
+	  log=$(CHECKS_OUT)/spoiled/$$(basename $$case .txt).log; \
+	  if $(HANDOFF_MANIFEST) --manifest $(CHECKS_OUT)/spoiled/handoff_MANIFEST --spoil $$case > $$log 2>&1; then \
+	    echo "handoff_manifest passed on $$case"; exit 1; \
+	  fi; \
+	  grep -qF "handoff_manifest: FAIL $$message" $$log || { echo "handoff_manifest did not fail '$$message' on $$case"; cat $$log; exit 1; }; \
+	  cat $$log; \
+	done
+	@echo "handoff_manifest failed on each of $(words $(HANDOFF_CASES)) spoiled cases, with the message each gives"
+.PHONY: handoff handoff-fails
+
+# UPF CHECK
+# The UPF's supplies, domains and isolation strategies against the top's final database. The check
+# prints one line for each mismatch and a PASS or FAIL verdict; a session without a verdict fails.
+UPF_FILE ?= constraints/pcl_top.upf
+UPF_CHECK = TOP_ODB=$(TOP_ODB) UPF=$(UPF_FILE) $(OPENROAD) scripts/upf_check.tcl
+upf-check:
+	@mkdir -p $(CHECKS_OUT)
+	@$(UPF_CHECK) > $(CHECKS_OUT)/upf_check.log 2>&1; \
+	  status=$$?; \
+	  grep "^upf_check: " $(CHECKS_OUT)/upf_check.log; \
+	  grep -q "^upf_check: \(PASS\|FAIL\)" $(CHECKS_OUT)/upf_check.log \
+	    || { echo "upf_check: FAIL no verdict, see $(CHECKS_OUT)/upf_check.log"; tail -3 $(CHECKS_OUT)/upf_check.log; exit 1; }; \
+	  grep -q "^upf_check: PASS" $(CHECKS_OUT)/upf_check.log && exit $$status; exit 1
+
+# Spoiled UPF texts and database edits: a domain on the wrong lane, a lane pin on the wrong rail, a
+# clamp bypassed, on the switched rail or with the wrong value, a crossed enable, an unknown signal.
+# Each case must add a FAIL line on the item that its first line names, one that the unspoiled
+# database does not give, so that the cases still prove something while the database fails.
+UPF_CHECK_CASES = $(wildcard tests/cases/upf_*.tcl)
+upf-check-fails:
+	@test -n "$(UPF_CHECK_CASES)"
+	@mkdir -p $(CHECKS_OUT)/spoiled
+	@$(UPF_CHECK) > $(CHECKS_OUT)/spoiled/upf_unspoiled.log 2>&1; \
+	  grep -q "^upf_check: \(PASS\|FAIL\)" $(CHECKS_OUT)/spoiled/upf_unspoiled.log \
+	    || { echo "upf_check gave no verdict on the unspoiled database"; tail -3 $(CHECKS_OUT)/spoiled/upf_unspoiled.log; exit 1; }
+	@for case in $(UPF_CHECK_CASES); do \
+	  item=$$(head -1 $$case | sed -n 's/^# \([a-z_]*\):.*/\1/p'); \
+	  log=$(CHECKS_OUT)/spoiled/$$(basename $$case .tcl).log; \
+	  if SPOIL=$$case $(UPF_CHECK) > $$log 2>&1; then echo "upf_check passed on $$case"; exit 1; fi; \
+	  new=$$(grep "^upf_check: FAIL $$item: " $$log | grep -vxF -f <(grep "^upf_check: FAIL" $(CHECKS_OUT)/spoiled/upf_unspoiled.log) | head -1); \
+	  [ -n "$$new" ] || { echo "upf_check did not fail $$item on $$case beyond the unspoiled database"; tail -3 $$log; exit 1; }; \
+	  echo "$$new"; \
+	done
+	@echo "upf_check failed on each of $(words $(UPF_CHECK_CASES)) spoiled cases, on the item each spoils"
+.PHONY: upf-check upf-check-fails
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the lane first, since

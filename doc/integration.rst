@@ -3,70 +3,237 @@ Molokai-PCL integration notes
 
 These notes are for the chip team that places the block. The block is one
 hard macro (``pcl_top``) with four copies of one hardened lane inside it. The
-chip carries two blocks, one per traffic direction, and each is integrated the
-same way.
+chip carries two blocks, one per traffic direction. Both copies take the same
+views and are integrated the same way.
 
 Views
 -----
 
-``make handoff`` collects the views below under ``build/handoff``, from the
-routed databases of both levels. The README says which runs they come from
-and what is signed off.
+``make handoff`` collects the views below under ``build/handoff``, one folder
+a level, from the routed databases of both levels. A ``MANIFEST`` beside them
+lists every file with its hash, the commit and the sign-off report of each
+level. The README says which runs they come from and what is signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - view
      - content
    * - ``pcl_top.gds``, ``pcl_lane.gds``
-     - layout of both levels; the top's holds the lane's layout in its four
-       places
+     - layout of both levels. The top's holds the lane's layout in its four
+       places.
+   * - ``pcl_top.lef``
+     - the block's abstract. M1 to M7 are blocked but for a strip along each
+       edge that carries pins, the M8 and M9 straps are supply pins, and
+       each bump site is a port of class BUMP on its rail.
    * - ``pcl_lane.lef``
-     - the lane's abstract, with the M6 bands open; the lane's own M5 metal
-       on each pin is left out of the obstructions, so that a wire may end on
-       the pin
-   * - ``pcl_lane_SS.lib``, ``pcl_lane_TT.lib``, ``pcl_lane_FF.lib``
-     - the lane's timing views, each written in its own session
+     - the lane's abstract, with the M6 bands open
+   * - ``pcl_top_SS.lib``, ``pcl_top_TT.lib``, ``pcl_top_FF.lib`` and the
+       lane's three
+     - timing views, one corner a session. The top's clock pins carry the
+       mean arrival at its registers as their clock tree path.
    * - ``pcl_top.v``, ``pcl_lane.v``
      - final netlists
    * - ``pcl_top.spef``, ``pcl_lane.spef``
-     - parasitics; the kit has one set of extraction rules, so one file serves
-       every corner
-   * - ``pcl_top.sdc``, ``pcl_lane.sdc``
-     - constraints; the mode is chosen by the environment variable
-       ``SIGNOFF_MODE`` (``func``, ``func_iso``, ``shift``, ``mbist``)
+     - parasitics. The kit has one set of extraction rules, so one file
+       serves every corner.
+   * - ``pcl_top_MODE.sdc``, ``pcl_lane_MODE.sdc``
+     - plain constraints for each mode, written from the routed database
    * - ``pcl_top.upf``
      - power intent
-   * - ``bumps.csv``, ``pcl_top.pins``, ``pcl_lane.pins``
+   * - ``pcl_top_bumps.csv``, ``pcl_top.pins``, ``pcl_lane.pins``
      - bump map and pin order
 
-An abstract and timing views of ``pcl_top`` itself are not written yet.
+Corners and modes
+~~~~~~~~~~~~~~~~~
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
 
-- VDD (0.7 V, always on) feeds the top and lanes 0-1.
-- VDD_SW (0.7 V, switched on the board) feeds lanes 2-3.
-- VSS is common.
+   * - corner
+     - conditions
+     - use
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold in every mode
+   * - FF
+     - 0.77 V, 0 C
+     - setup and hold in every mode
+   * - TT
+     - 0.7 V, 25 C
+     - power and the clock-pin slew check, not setup or hold
 
-Bumps sit on a 50 um grid over the whole block, on M9. VDD_SW bumps are only
-over lanes 2-3. The block uses M1 to M7 for signals and M8-M9 for power, so
-the chip may route over it only on layers above M9.
+The SRAMs have a single typical view (0.7 V, 25 C), used at every corner with
+a 10% derate. Every other cell and net is derated by 5%, early and late.
 
-The board regulator may switch VDD_SW off when traffic stays under half rate.
-Software must first take lanes 2-3 down as the interface note describes
-(disable, wait for idle, isolate, reset), and bring them up in the reverse
-order before VDD_SW traffic resumes.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-Clocks and resets
------------------
+   * - mode
+     - conditions
+   * - ``func``
+     - all lanes powered, ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``func_iso``
+     - lanes 2-3 isolated and unpowered. Their isolation registers are held
+       at 1, so nothing from those lanes is timed.
+   * - ``shift``
+     - scan shift, both clocks at 100 MHz, ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``mbist``
+     - the MBIST selects held at 1, core_clk at 1.0 GHz
 
-- ``core_clk`` 1.0 GHz and ``pclk`` 100 MHz are asynchronous, and both pins are
-  on the south edge. Both run at 100 MHz in scan shift.
-- ``core_rst_n`` and ``presetn`` are asynchronous inputs, each synchronised
-  inside. Hold ``core_rst_n`` low for at least 16 core_clk cycles and
-  ``presetn`` for at least 4 pclk cycles.
+A Liberty view covers a block's ports only. ``make top-views-check`` times the
+top's views under a wrapper at SS and FF against flat timing of the whole
+netlist with its SPEF. On the databases of the first closing attempt
+(ce4fd41) every budget is met in both, but the views are optimistic by 29.7 to
+90.2 ps on every input port group and within 10 ps or pessimistic (by up to
+46.5 ps) on the outputs, so the check fails. ``write_timing_model`` leaves the
+SDC's 5% derates out of the model, which explains most of the difference. Until
+that is fixed, time the block's inputs with the margins above or flat.
+
+Outline and pins
+----------------
+
+The die is 365.904 x 440.640 um, and the core lies 2.16 um inside it on every
+side. The four lanes stand in a row along the north edge, lane 0 at the west,
+with 8.64 um channels between them. The top's own logic and the two rule
+banks fill the south strip below them, so the lanes' south edge lies 213.84 um
+above the die's south edge. The rule banks stand at the east end of the strip,
+next to the match pins.
+
+Pins are on three edges. The north edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 50 32
+
+   * - edge
+     - layer
+     - pins, in order
+     - span
+   * - west
+     - M4
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data[0]`` to ``hdr_data[127]``
+       (130), south to north
+     - the south strip, from 4.32 um to 209.52 um above the die's south
+       edge
+   * - east
+     - M4
+     - ``match_valid``, ``match_ready``, ``match_data[0]`` to
+       ``match_data[63]`` (66), south to north
+     - as on the west edge
+   * - south
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``core_rst_n``,
+       ``core_clk``, ``pclk``, ``presetn``, the APB inputs and outputs,
+       ``scan_out[7:0]`` (107), west to east
+     - the whole edge less 4.32 um at each corner
+
+The order is the committed table ``pcl_top.pins``. The flow spreads each
+edge's pins evenly over its span, each on the free track nearest its share and
+clear of the M5 straps. The exact positions are in the top's abstract.
+
+The block uses M1 to M7 for signals and M8-M9 for its power grid and bumps,
+so no chip signal may be routed over it.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - rail
+     - voltage
+     - feeds
+   * - VDD
+     - 0.7 V
+     - the top and lanes 0-1, always on
+   * - VDD_SW
+     - 0.7 V
+     - lanes 2-3, switched by the board regulator
+   * - VSS
+     - 0 V
+     - everything, one net joined in metal
+
+The bumps land on M9 on a 50 um grid over the whole block. The first site is
+at (32.952, 45.320) um from the die's south-west corner, and the grid has 7
+columns and 8 rows. Supply and VSS bumps alternate in a checkerboard. Over
+lanes 2-3 the supply bumps are VDD_SW, elsewhere VDD. A site whose pad would
+lie within 12 um of a switched lane's edge stays empty, because the grids of
+the two rails stop short of each other there, so columns 3 and 5 have no bumps
+in rows 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - rail
+     - bumps
+     - sites
+   * - VDD
+     - 20
+     - the supply sites of rows 0-3, over the strip, and of columns 0-2 in
+       rows 4-7, over lanes 0-1
+   * - VDD_SW
+     - 4
+     - ``B4_4``, ``B6_4`` over lane 2 and ``B4_6``, ``B6_6`` over lane 3
+   * - VSS
+     - 24
+     - every other site
+
+``pcl_top_bumps.csv`` gives each bump's name, net and centre. Each bump lands
+on an M9 strap of its own net, and those straps are the block's supply pins.
+
+The IR limit is 3% of 0.7 V at 1.25 times the peak workload power, counted
+from the bumps: 2.4% (16.8 mV) at the peak workload, of which 1.9% is the
+top's from the bumps to the lane pins and 0.5% the lane's from its pins. The
+drop in the package and the board above the bumps is not in it. At the peak
+workload the lane and top together drop 1.41% on VDD, 1.37% on VDD_SW and
+1.40% on VSS, and the block takes 128.2 mW in the bench's workload run at TT (both from the first
+closing attempt, ce4fd41). SRAM power rests on the kit's abstract models and
+is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - clock
+     - period
+     - uncertainty, setup and hold
+     - insertion delay at SS
+     - insertion delay at FF
+   * - ``core_clk``
+     - 1.0 ns, 10 ns in scan shift
+     - 30 ps, 8 ps
+     - 684.7 to 715.8 ps to the top's registers (mean 698.1 ps)
+     - 403.1 to 447.9 ps (mean 421.4 ps)
+   * - ``pclk``
+     - 10 ns
+     - 300 ps, 8 ps
+     - 439.7 to 459.0 ps (mean 448.7 ps)
+     - 259.3 to 289.1 ps (mean 276.0 ps)
+
+The insertion delays come from ``make clock-tree`` on the top's clock-tree
+database with placement parasitics (first closing attempt, ce4fd41). The lane
+pins see core_clk at 683.0 to 684.1 ps at SS, and each lane adds about 249 ps
+to its own registers.
+
+Both clock pins are on the south edge, and each drives one large buffer beside
+it. The clocks are asynchronous. Every crossing inside is a two-flop
+synchroniser or held data qualified by one, so the chip needs no relation
+between them outside scan shift.
+
+The block was timed with these uncertainties on its own propagated tree, so
+they must cover the jitter of the clocks at its pins. Its port budgets count
+from the mean clock arrival at its registers, so the chip's tree should reach
+the block's clock pin earlier than the neighbours' registers by the insertion
+delay above.
 
 Port timing
 -----------
@@ -76,37 +243,209 @@ block's registers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 26 40
 
    * - ports
      - outside the block
-   * - ``hdr_*`` inputs, ``hdr_ready``
-     - 450 ps (the flow tracker is adjacent, on the west edge)
-   * - ``match_*`` outputs, ``match_ready``
-     - 550 ps (the consumer is across the die, on the east edge)
+     - the neighbour assumed
+   * - ``hdr_valid``, ``hdr_data`` in, ``hdr_ready`` out
+     - 450 ps
+     - the flow tracker, adjacent on the west edge
+   * - ``match_valid``, ``match_data`` out, ``match_ready`` in
+     - 550 ps
+     - the consumer, across the die on the east edge
    * - ``apb_*``
      - 4 ns of the 10 ns pclk period, in and out
+     - the APB requester
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 50% of the shift period from core_clk in shift, 40% otherwise
+     - the tester
+   * - ``scan_out``
+     - 50% of the shift period from pclk in shift, 40% otherwise
+     - the tester
+   * - ``core_rst_n``, ``presetn``
+     - asynchronous. Inside, each reaches only its synchroniser within one
+       period of its clock.
+     - the chip's reset controller
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_R, and every output with
+a 4 fF load. The minimum delay outside is 0 on every port: an input must not
+change before the clock edge reaches the block's registers, and an output may
+change as soon as it does.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - reset
+     - minimum
+     - notes
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - asserted low, synchronised inside. ``hdr_ready`` and ``match_valid``
+       are 0 from the fourth cycle of the reset until at least the second
+       cycle after it.
+   * - ``presetn``
+     - 4 pclk cycles
+     - asserted low, synchronised inside. ``apb_pready`` and ``apb_pslverr``
+       are 0 from the third pclk cycle of the reset until the next answer.
+   * - ``LANE_RESET`` bit
+     - 16 core_clk cycles, and the rail ramp on power-up
+     - held by software, one bit a lane
+
+Both resets act synchronously inside, so both clocks must run while they are
+asserted. The two resets may be asserted and released in any order. An APB
+access to a core register that arrives while ``core_rst_n`` is low waits with
+``apb_pready`` low and is done after the reset. The interface note gives the
+outcome of a reset of one domain in each phase of an access.
 
 Bring-up
 --------
 
 After ``core_rst_n`` every lane is disabled, lanes 2-3 are in reset and
-isolated, and no table is loaded. Software then:
+isolated, and no table is loaded. VDD_SW may therefore stay off from power-on
+until software brings lanes 2-3 up. Software then:
 
-1. clears ``LANE_ISOLATE`` and ``LANE_RESET`` for lanes 2-3 once VDD_SW is
-   on (lanes 0-1 are already out of reset);
-2. loads the rule banks and the lane tables of all lanes, using the lane mask
-   to write one table to every lane at once;
+1. brings lanes 2-3 up as in the power-up sequence below, if they are to run
+   (lanes 0-1 are already out of reset);
+2. loads the rule banks and the lane tables of all running lanes, using the
+   lane mask to write one table to every lane at once;
 3. sets ``LANE_ENABLE``.
 
-MBIST can be run on a disabled, idle lane and, with all lanes disabled and
-idle, on the rule banks. It overwrites the tables it tests, so they must be
-loaded again afterwards.
+Lanes 2-3 power-down and power-up
+---------------------------------
 
-Test
+The board regulator may switch VDD_SW off when traffic stays under half rate.
+Every output of ``u_lane2`` and ``u_lane3`` then passes a clamp in the top, on
+VDD, whose enable comes from the always-on ``LANE_ISOLATE`` register.
+Power-down:
+
+1. clear the lanes' ``LANE_ENABLE`` bits;
+2. wait until ``LANE_STATUS`` shows the lanes idle;
+3. set their ``LANE_ISOLATE`` bits;
+4. set their ``LANE_RESET`` bits;
+5. switch VDD_SW off.
+
+Power-up:
+
+1. switch VDD_SW on;
+2. keep ``LANE_RESET`` set until the rail has settled, and for at least 16
+   core_clk cycles;
+3. clear ``LANE_ISOLATE``;
+4. clear ``LANE_RESET``;
+5. load the lane tables again;
+6. set ``LANE_ENABLE``.
+
+The admission rules refuse isolation or reset of a busy lane and a table
+access to a lane in reset or isolation. Clearing a bit is always accepted, and
+the block cannot see the rail, so software must not clear ``LANE_ISOLATE``
+before VDD_SW has settled. ``pcl_top.upf`` describes the same arrangement,
+with the clamps as existing isolation cells at the parent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - UPF object
+     - covers
+     - supply or clamp
+   * - ``PD_TOP``
+     - the top and lanes 0-1
+     - VDD, VSS
+   * - ``PD_LANE_SW``
+     - ``u_lane2``, ``u_lane3``
+     - VDD_SW, VSS
+   * - ``iso_lane2``, ``iso_lane3``
+     - every output of the lane but ``lane_idle``
+     - 0 while ``lane_isolate[2]`` or ``[3]`` is high, cells on VDD
+   * - ``iso_lane2_idle``, ``iso_lane3_idle``
+     - ``lane_idle``
+     - 1 while the same signal is high, cells on VDD
+
+The clamps are in the netlist, so a chip tool must not insert isolation cells
+for these strategies. The UPF has no power switch, because the board switches
+VDD_SW, and no level shifters, because both rails are at 0.7 V. ``make
+upf-check`` holds the UPF to the top's final database: every supply pin on its
+domain's net, every output of lanes 2-3 loaded only by a clamp on VDD that
+gives the clamp value while its signal is high, and every clamp enable coming
+from its lane's isolation register with ``test_mode`` at 0.
+
+``test_mode`` opens every clamp whatever the isolation bits, so both rails
+must be on in scan test.
+
+MBIST
+-----
+
+MBIST is run over APB. A write of bit i of ``BIST_START`` starts the March C-
+test of lane i's eight SRAMs, and bit 4 starts the test of both rule banks.
+``BIST_STATUS`` shows each unit running, done and failed, and done and failed
+hold until the unit's next start or a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - unit
+     - accepted only when
+     - length
+   * - lane i
+     - the lane is out of reset and isolation, disabled, idle and not under
+       MBIST
+     - 2,561 core_clk cycles
+   * - rule banks
+     - every lane is disabled and idle, no header is in flight and the top
+       MBIST is not running
+     - under 22,000 core_clk cycles
+
+MBIST runs at 1.0 GHz on core_clk. Lanes 2-3 need VDD_SW on and the power-up
+sequence done first. The test overwrites every word of the tables it tests,
+so they must be loaded again afterwards.
+
+Scan
 ----
 
-Eight scan chains run from ``scan_in[k]`` through chain k of each lane, lane
-0 first, and then the top's own chain k to ``scan_out[k]``. Hold ``test_mode`` at 1 during scan, which
-opens the clamps on lanes 2-3, and power both rails. ``scan_en`` is the shift
-enable and the test enable of every clock gate.
+The block has eight chains. Chain k enters at ``scan_in[k]``, runs through
+chain k of lanes 0, 1, 2 and 3 in that order, then through the top's own
+core_clk flops, one lock-up latch (``scan_lockup_k``) and the top's pclk
+flops, and leaves at ``scan_out[k]``. Within each level the flops are ordered
+by place, in vertical strips, one a chain. The two stages of a synchroniser
+stay together, first stage ahead, so no chain ends on a first stage. The
+stitch stage of each level writes the order of every chain to
+``scan_chains.txt`` beside its databases. That file is not in the hand-off
+set.
+
+Each chain holds 521 or 522 flops in each lane and 599 to 602 in the top, of
+which about 32 are pclk flops behind the lock-up latch, 2,683 to 2,688 flops
+in all (first closing attempt, ce4fd41).
+
+Shift:
+
+- Hold ``test_mode`` at 1, which opens the clamps of lanes 2-3, and power
+  both rails.
+- ``scan_en`` at 1 selects the scan input of every flop and opens every clock
+  gate.
+- Both clocks come from the tester at 100 MHz. The lock-up latch is clocked
+  like the last core_clk flop of its chain and is open only while core_clk is
+  low, so a skew of up to half a shift period between the two clock pins loses
+  no bit. The scan shift simulation runs every chain with the clocks aligned
+  and with core_clk 300 ps early and late against pclk.
+- ``scan_in`` counts from core_clk and ``scan_out`` from pclk, since every
+  chain ends on a pclk flop.
+
+Not checked
+-----------
+
+- No capture mode is timed or simulated. Only shift is, so at-speed and
+  slow capture patterns rest on the functional modes alone.
+- No ATPG was run, and no test protocol is written.
+- The block's IR drop is static and counted from ideal bumps. Dynamic drop,
+  the package and the VDD_SW ramp and inrush were not analysed.
+- No simulation switches VDD_SW. The isolation simulation drives every output
+  of lanes 2-3 to X with isolation set, while lanes 0-1 carry traffic.
+- The sign-off command does not judge the UPF or which supply a cell is on.
+  ``make upf-check`` covers that on the final database, and no UPF-aware
+  simulator or low-power checker was run.
+- The top's abstract has not been placed and routed in a chip.
