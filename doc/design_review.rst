@@ -135,8 +135,9 @@ Findings after the second top route
 
 Reading the second top route and its sign-off run gave the cases below. Each
 is fixed in the flow, the constraints or the bench, and covered by the run
-named in the last column. "Closing run" is the ``make signoff`` run recorded
-in ``runs/closure.rst``.
+named in the last column. "Closing run" is the clean-checkout ``make signoff``
+run that is still to come. Its first attempt (``runs/closure-first.rst``)
+already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,38 @@ in ``runs/closure.rst``.
      - minor
      - The ECO rounds repair hold with a 10 ps margin at both levels.
      - closing run, hold at both levels and ``make flat-timing``
+   * - F9
+     - The clamp-control buffers are marked dont_touch as soon as they are
+       built, and ``global_connect`` skips dont_touch cells, so all 26 of
+       them had no VDD or VSS connection in the global-routed top (found by
+       reading ``12_grt.odb`` of the first closing attempt at 413db36). The
+       grid check and LVS would have failed on them.
+     - serious
+     - Placement connects their supply pins before marking them. The top's
+       placement stage now also hashes ``flow/top/place.tcl``, which it did
+       not, so a change there rebuilds placement.
+     - closing run, grid and LVS at the top
+   * - F10
+     - The top's second ECO round found 25 slew misses on the extracted view
+       and repaired none, up to 43.6 ps over the 320 ps limit on the table
+       loader's broadcast to the lanes. ``repair_design`` sizes and buffers
+       by its own wire estimates, by which these nets pass.
+     - serious
+     - Each driver still over the limit on the extracted view takes the next
+       larger cell of its family. A round also runs while slew misses remain,
+       up to three rounds.
+     - ECO rounds on the routed top of the first closing attempt (28 drivers
+       upsized, no slew miss left); closing run, electrical at the top
+   * - F11
+     - Hold repair at the top's clock stage put 23 buffers on VDD between
+       outputs of ``u_lane2`` and ``u_lane3`` and their clamps. Their inputs
+       float while VDD_SW is off, so the isolation boundary is not at the
+       lane's pins. Found by ``make upf-check`` on the final database of the
+       first closing attempt.
+     - serious
+     - Not fixed yet. Marking every output net of the switched lanes
+       dont_touch at placement made the placement's setup repair stop with
+       ODB-0373 (a connection to a dont_touch net), so that change was not
+       kept. The miss is listed in the pending list.
+     - ``make upf-check``, which fails on the final database of the first
+       closing attempt

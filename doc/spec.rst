@@ -515,8 +515,8 @@ means that the command is not executed in that mode. At the lane, func_iso
 reads the func constraints.
 
 The figures come from ``make exception-endpoints`` on the final databases of
-commit 32792ec (the second top route and the lane that it places), read with
-their SPEF at the slow corner. The same target prints these rows again from a
+the first closing attempt (the lane built at 413db36, the top at ce4fd41),
+read with their SPEF at the slow corner. The same target prints these rows again from a
 later run.
 
 .. list-table::
@@ -569,7 +569,7 @@ later run.
      - Scan shift: test mode is held for the whole test, which also opens the clamps.
      - --
      - --
-     - 78
+     - 72
      - --
    * - ``set_case_analysis 0 [get_ports scan_en]`` (pcl_top.sdc:38)
      - Functional and MBIST modes: scan shift is off.
@@ -595,54 +595,66 @@ later run.
      - --
      - --
      - 166
-   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]`` (pcl_top.sdc:123)
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]`` (pcl_top.sdc:124)
      - core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period and has no hold check, because it is asynchronous to that clock.
      - 1
      - 1
      - 1
      - 1
-   * - ``set_false_path -hold -from [get_ports core_rst_n]`` (pcl_top.sdc:125)
+   * - ``set_false_path -hold -from [get_ports core_rst_n]`` (pcl_top.sdc:126)
      - core_rst_n is asynchronous to core_clk: its synchroniser takes any arrival, so hold is not checked.
      - 1
      - 1
      - 1
      - 1
-   * - ``set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]`` (pcl_top.sdc:126)
+   * - ``set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]`` (pcl_top.sdc:127)
      - core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period and has no hold check, because it is asynchronous to that clock.
      - 1
      - 1
      - 1
      - 1
-   * - ``set_false_path -hold -from [get_ports presetn]`` (pcl_top.sdc:128)
+   * - ``set_false_path -hold -from [get_ports presetn]`` (pcl_top.sdc:129)
      - presetn is asynchronous to pclk: its synchroniser takes any arrival, so hold is not checked.
      - 1
      - 1
      - 1
      - 1
-   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:133)
-     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives.
-     - 98
-     - 98
-     - 3
-     - 98
-   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:134)
-     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives.
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:137)
+     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives. In shift both clocks come from the tester at the same period and the chains cross between them through lock-up latches, so there the two are timed as related clocks, hold included.
+     - 90
+     - 90
+     - --
+     - 90
+   * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:138)
+     - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives. In shift both clocks come from the tester at the same period and the chains cross between them through lock-up latches, so there the two are timed as related clocks, hold included.
      - 107
      - 107
-     - 3
+     - --
      - 107
-   * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:136)
+   * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:140)
      - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
-     - 98
-     - 98
-     - 3
-     - 98
-   * - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:138)
+     - 90
+     - 90
+     - --
+     - 90
+   * - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:142)
      - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
      - 107
      - 107
-     - 3
+     - --
      - 107
+   * - ``set_false_path -hold -from [get_clocks pclk] \`` (pcl_top.sdc:147)
+     - Scan shift: scan_en selects SI at every flop, so a crossing's D pin captures nothing, while the kit's scan flops keep an unconditional hold check on D. Only those D pins lose the hold check between the clocks; SI pins and the lock-up latches keep it.
+     - --
+     - --
+     - 1
+     - --
+   * - ``set_false_path -hold -from [get_clocks core_clk] \`` (pcl_top.sdc:150)
+     - Scan shift: as above, for crossings into pclk flops.
+     - --
+     - --
+     - 1
+     - --
 
 The check sorts every endpoint that a path exception covers into one of these
 classes:

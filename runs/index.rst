@@ -121,6 +121,28 @@ placed instances without taps and fillers.
      - 0
      - not counted
      - :doc:`top-second-route`
+   * - first closing attempt
+     - pcl_lane
+     - 413db36
+     - whole sign-off run (recorded), PASS
+     - +27.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 31,246
+     - :doc:`closure-first`
+   * - first closing attempt
+     - pcl_top
+     - ce4fd41
+     - whole sign-off run (recorded), FAIL on slew
+     - +12.1 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 32,057
+     - :doc:`closure-first`
 
 Bench and sign-off runs that decided something:
 
@@ -133,3 +155,6 @@ Bench and sign-off runs that decided something:
 - :doc:`pslverr-after-reset`: the four-state reset run found ``apb_pslverr``
   unknown after ``presetn``; the last RTL change before the freeze.
 - :doc:`top-clock-tree`: trials of the top's clock tree.
+- :doc:`closure-first`: the first attempt at the clean-checkout closing run,
+  which found the unconnected clamp-control buffers, the unrepaired slew on
+  the routed top and the unknown ``scan_out`` after reset.

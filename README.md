@@ -9,23 +9,25 @@ TCP-flag and connection-state conditions, and every surviving rule leaves on a
 partitions (`pcl_lane`) under one top level (`pcl_top`), with 34 SRAM macros.
 Lanes 2-3 sit on the switched rail VDD_SW.
 
-![pcl_top routed: four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
+![pcl_top routed (GDS of the first closing attempt, ce4fd41): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
-`pcl_lane` signs off: `signoff run signoff/pcl_lane.toml` gives SIGNOFF PASS
-in all four modes (commit `df7e81b`, and again from a clean checkout of
-commit `be2a729` by `make signoff`). **`pcl_top` is not signed off.** Its
-latest whole sign-off run, on the second top route (flow as at commit
-`364e6e4`), meets setup (+31.3 ps), the clock, routing, IR, DRC and LVS
-checks and the own flat timing (+24.8 ps setup, +2.7 ps hold), and misses
-hold by 9.3 ps on one header input at FF and the slew limit on the clamps' `test_mode` inputs (`runs/top-second-route.rst`). Two tool rows
-stand for equivalence and the RTL check. The RTL is frozen at commit
+Neither level is signed off from one clean checkout yet. The latest whole
+run is the first attempt at the closing run (`runs/closure-first.rst`): the
+lane from a clean checkout of `413db36`, the top rebuilt from placement at
+`ce4fd41` after a fix found during that run. `pcl_lane` gives SIGNOFF PASS
+there (setup +27.9 ps, hold +10.4 ps). **`pcl_top` gives SIGNOFF FAIL**: setup
+and hold pass in every mode at SS and FF (+12.1 ps, +5.7 ps),
+equivalence, the RTL check, grid, IR, LVS, DRC and power pass, and slew
+misses on 25 pins by up to 43.6 ps. Flat timing and IR of both levels together
+pass. The ECO fix for that slew (`f502e9f`) and the misses
+of the own checks are in `signoff/pending`. The RTL is frozen at commit
 `a69b075`.
 
 ## Targets and measured results
 
-Lane figures are from the whole sign-off run of commit `df7e81b`; top figures
-from the whole run on the second top route (flow as at `364e6e4`). Flat timing
-is from the clean-checkout run of `be2a729` unless marked. Timing is the worst
+Figures are from the first closing attempt (`runs/closure-first.rst`): the
+lane built at `413db36`, the top at `ce4fd41`, both signed off by hand at
+`ce4fd41`, unless marked. Timing is the worst
 over all four modes at SS and FF with extracted parasitics and 5% OCV (10% on
 the SRAMs). SRAM figures rest on the kit's abstract, typical-only models and
 are estimates.
@@ -35,21 +37,23 @@ are estimates.
 | throughput, four lanes | at most 2.0 cycles a header | 2.000 (bench `workload`) |
 | throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (bench `two_lanes`) |
 | core_clk setup, `pcl_lane` | slack >= 0 | +27.9 ps |
-| hold, `pcl_lane` (SS and FF) | slack >= 0 | +2.7 ps |
-| core_clk setup, `pcl_top` | slack >= 0 | +31.3 ps (-11.2 ps on the first route) |
-| hold, `pcl_top` | slack >= 0 | -9.3 ps at FF, one endpoint (`hdr_data[6]`); +9.1 ps at SS |
-| flat timing, top with four lane netlists | slack >= 0 | +24.8 ps setup (func at SS), +2.7 ps hold (FF), every mode; -34.1 ps and -27.2 ps on `be2a729` |
+| hold, `pcl_lane` (SS and FF) | slack >= 0 | +10.4 ps |
+| core_clk setup, `pcl_top` | slack >= 0 | +12.1 ps |
+| hold, `pcl_top` | slack >= 0 | +5.7 ps |
+| slew, `pcl_top` | Liberty's 0.32 ns | 0.364 ns on 25 pins (table loader broadcast); fix in the ECO not yet signed off |
+| flat timing, top with four lane netlists | slack >= 0 | +19.4 ps setup (func at SS), +4.8 ps hold (func at FF), every mode |
 | starting utilization | lane 52%, top 54% | 52.0%, 54.0% |
 | die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um |
 | channels between lanes | at most 10 um, no cells | 8.64 um |
-| SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,884 instances flat) |
-| static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD |
-| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | VDD 1.41% and VDD_SW 1.37% at peak (1.77%, 1.71% at 1.25 x peak); VSS 1.07% at the top alone (not summed with the lane) |
-| lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,245 routed |
-| power, lane, workload at TT | none | 28.6 mW (22.7 mW of it SRAMs) |
-| isolation, lanes 2-3 at X | no unknown past a clamp | pass: lanes 0-1 traffic as expected, 196 clamp outputs known, top registers and outputs equal to a top with idle lanes 2-3 |
+| SLVT share | at most 28% of instances | 0% (no SLVT cell; 157,041 instances flat) |
+| static IR drop, lane (from its M6 pins) | 0.5% at peak | 0.36% on VDD, 0.33% on VSS |
+| static IR drop, lane and top together | 2.4% at peak (3% at 1.25 x peak) | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak (1.77%, 1.71%, 1.75% at 1.25 x peak) |
+| lane instances | estimate 26,000 | 24,206 at synthesis with scan; 31,246 routed |
+| power, workload at TT | none | lane 28.6 mW, block 128.2 mW (lanes counted at their own run's figure); estimates, SRAM models typical only |
+| isolation, lanes 2-3 at X | no unknown past a clamp | fail: `scan_out` unknown after reset, equally in a top with idle lanes 2-3, so not through a clamp (two chains end on a crossing hold register without reset); clamp outputs all known |
+| UPF against the netlist | clamps straight at the switched lanes' outputs | fail: 23 hold buffers on VDD between lane outputs and clamps |
 | MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass: 34 SRAMs; a fault planted in a lane SRAM and in a rule bank is reported |
-| scan shift, final netlists | every chain flushes, pclk 300 ps early and late | pass: 8 chains of about 2,685 flops, pclk 0, -300 and +300 ps |
+| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass: 8 chains of 2,683 to 2,688 flops, core_clk 0, -300 and +300 ps against pclk |
 | no unknown control output after reset | four-state netlist run | pass at both levels (it failed on `apb_pslverr` before the RTL fix of `a69b075`) |
 | mutants | 85% of 30, 70% of 20 control | lane 93.3%, 80.0% |
 | coverage | 90% lines and branches | lane 100%, 100% |
@@ -71,28 +75,35 @@ Closed:
   GDS streaming.
 - RTL freeze at `a69b075`.
 
-- `make signoff` from a clean checkout of commit `be2a729`: both levels
-  rebuilt from synthesis to GDS, `signoff` at each level (lane PASS, top OPEN
-  with the figures below) and the own checks. Of those, flat timing fails as
-  listed; SLVT share, IR total, floorplan and chains, clock tree, scan shift,
-  reset, isolation and MBIST simulations pass. `make handoff` then collected
-  the views of that run under `build/handoff` without rebuilding anything.
+- Closure fixes, each with its row in the review table (Findings after the
+  second top route): ECO rounds on extracted parasitics read as sign-off
+  reads them, with a 10 ps hold margin, at both levels; buffer trees for the
+  clamp controls, with their supply pins connected; top chains through lanes
+  0-3 first, so equivalence and the RTL check pass at the top; shift timed
+  with the two clocks related; every exception listed with its endpoints;
+  VSS summed in the IR check.
+- The top's own abstract (LEF with the M8-M9 straps and bump sites as supply
+  pins) and Liberty for SS, TT and FF (`make top-abstract`), `make handoff`
+  with a generated manifest, and the UPF check (`make upf-check`), each with
+  spoiled cases. These ran on copies of the first closing attempt's
+  databases, not in a release run.
 
 Open (each miss with its figure is in `signoff/pending`):
-- `pcl_top` hold: -9.3 ps at FF on one header input, whose ingress flop is
-  clocked 47 ps after the mean arrival that the input delay counts from.
-- `pcl_top` slew: up to 2.30 ns on the clamps' `test_mode` inputs. The flow
-  buffers the port, but the buffers that placement's repair put on the net
-  beyond are gone in the final database; the cause is not yet found.
-- Equivalence and the RTL check see the stitched scan inputs of `u_lane0` as
-  changed macro inputs; `[[inserted]]` takes only ports (tried again with
-  signoff 1.6d), so the items stay open as tool rows, with the scan shift
-  simulation standing in.
-- The second top route was built stage by stage with the flow as committed,
-  not by `make signoff` from a clean checkout, and its sign-off run is not in
-  `runs/signoff.csv`, which still holds the first route's figures.
-- The top has no abstract or timing views of its own; the hand-off list asks
-  for the lane's.
+- No clean-checkout `make signoff` has passed. The first closing attempt
+  (`runs/closure-first.rst`) is a rebuild of the top in a used build folder,
+  and its top fails sign-off on slew (25 pins, worst 0.364 ns against
+  0.32 ns). The ECO now upsizes those drivers (`f502e9f`), which left no slew
+  miss on that route's extracted view; not yet rebuilt and signed off.
+- Isolation simulation: `scan_out` is unknown after reset, because two
+  chains end on a crossing hold register without reset. Stitching must end
+  each chain on a flop with a reset.
+- UPF check: hold repair at the top's clock stage puts buffers on VDD
+  between switched lane outputs and their clamps (23 in the last run).
+- The top's Liberty views are up to 90.2 ps optimistic on its inputs against
+  flat timing (`write_timing_model` leaves out the derates), and the top's
+  SDC sets its driving cell even for views.
+- Release 1.0 (`signoff run --release`, `make handoff` from the release run)
+  is not done.
 
 ## Using it
 
@@ -110,6 +121,9 @@ Main targets:
     make lane-final top-final     # each level from synthesis to its routed database
     make lane-gds top-gds         # GDS of each level
     make lane-abstract            # LEF and Liberty of the lane, one session a corner
+    make top-abstract             # LEF and Liberty of the whole block, one session a corner
+    make upf-check                # UPF supplies, domains and clamps against the top's database
+    make top-views-check          # the top's views against flat timing at SS and FF
     make handoff                  # GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, bump map, pin order
     make signoff                  # every level from a clean checkout, signoff at each, own checks
     make own-checks               # the own checks on the final netlists and sign-off runs
