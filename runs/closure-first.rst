@@ -90,8 +90,12 @@ fix (6 threads, outside make) then read at its second round::
    eco: round 2 extracted, setup 11.5 ps, hold -0.6 ps, 1 slew misses
    eco: 1 drivers upsized for slew, 0 slew misses left
 
-That rebuild had not finished its second rerouting when this record was
-written, so neither its final figures nor a sign-off of it exist.
+After the second round's rerouting, the third round's extraction found
+nothing left to repair::
+
+   eco: round 3 extracted, setup 11.5 ps, hold 5.7 ps, 0 slew misses
+
+The final stage, GDS and sign-off were not run on that rebuild.
 
 Sign-off
 --------
