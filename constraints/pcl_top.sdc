@@ -107,16 +107,16 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # TEST
-# Scan inputs feed chain k of lane 0 and count from core_clk. Each chain ends on a pclk flop of the
-# top's own segment, so the scan outputs count from pclk. In shift half the period is outside; in
-# the other modes they carry nothing that the tester samples and keep the ports' usual 40%.
+# Scan inputs feed chain k of lane 0, and each chain ends on a core_clk flop of the top, so both
+# count from core_clk. In shift half the period is outside; in the other modes they carry nothing
+# that the tester samples and keep the ports' usual 40%.
 # scan_en and test_mode are held by case analysis.
 set scan_share [expr {$timing_mode eq "shift" ? 0.5 : 0.4}]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$apb_outside -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
 # core_rst_n and presetn reach only their reset synchronisers. Each is bounded by its clock's period

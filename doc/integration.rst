@@ -261,7 +261,7 @@ block's registers:
      - 50% of the shift period from core_clk in shift, 40% otherwise
      - the tester
    * - ``scan_out``
-     - 50% of the shift period from pclk in shift, 40% otherwise
+     - 50% of the shift period from core_clk in shift, 40% otherwise
      - the tester
    * - ``core_rst_n``, ``presetn``
      - asynchronous. Inside, each reaches only its synchroniser within one
@@ -409,8 +409,10 @@ Scan
 
 The block has eight chains. Chain k enters at ``scan_in[k]``, runs through
 chain k of lanes 0, 1, 2 and 3 in that order, then through the top's own
-core_clk flops, one lock-up latch (``scan_lockup_k``) and the top's pclk
-flops, and leaves at ``scan_out[k]``. Within each level the flops are ordered
+core_clk flops, a lock-up latch (``scan_lockup_k``), the top's pclk flops, a
+second lock-up latch (``scan_lockup_tail_k``) and one core_clk flop with a
+reset, and leaves at ``scan_out[k]``. The last flop of every chain is reset, so
+``scan_out`` is known after reset. Within each level the flops are ordered
 by place, in vertical strips, one a chain. The two stages of a synchroniser
 stay together, first stage ahead, so no chain ends on a first stage. The
 stitch stage of each level writes the order of every chain to
@@ -427,13 +429,12 @@ Shift:
   both rails.
 - ``scan_en`` at 1 selects the scan input of every flop and opens every clock
   gate.
-- Both clocks come from the tester at 100 MHz. The lock-up latch is clocked
-  like the last core_clk flop of its chain and is open only while core_clk is
-  low, so a skew of up to half a shift period between the two clock pins loses
-  no bit. The scan shift simulation runs every chain with the clocks aligned
+- Both clocks come from the tester at 100 MHz. Each lock-up latch is clocked
+  like the flop before it and is open only while that clock is low, so a skew
+  of up to half a shift period between the two clock pins loses no bit. The scan shift simulation runs every chain with the clocks aligned
   and with core_clk 300 ps early and late against pclk.
-- ``scan_in`` counts from core_clk and ``scan_out`` from pclk, since every
-  chain ends on a pclk flop.
+- ``scan_in`` and ``scan_out`` count from core_clk, since every chain starts
+  and ends on a core_clk flop.
 
 Not checked
 -----------

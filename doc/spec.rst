@@ -320,11 +320,14 @@ chain passes through lanes 2-3.
 
 The top's own part of a chain holds flops of both clocks, which come from
 separate pins in shift. The core_clk flops come first, so the clock does not
-change where the chain leaves lane 3. A lock-up latch clocked like the last
-core_clk flop follows, and then the pclk flops. The latch is open only while
-core_clk is low, so a skew between the two clock pins of up to half a shift
-period does not lose a bit. No chain ends on the first stage of a
-synchroniser. The scan shift simulation runs every chain with the clocks
+change where the chain leaves lane 3. The pclk flops follow, and the chain
+ends on one more core_clk flop (the tail). The tail has a synchronous reset
+and an ungated clock, so ``scan_out`` is known after reset, while most pclk
+flops are hold registers of the table crossing, which have no reset. A
+lock-up latch stands at each change of clock, clocked like the flop before
+it. The latch is open only while that clock is low, so a skew between the two
+clock pins of up to half a shift period does not lose a bit. No chain ends on
+the first stage of a synchroniser. The scan shift simulation runs every chain with the clocks
 aligned, and with core_clk 300 ps early and 300 ps late against pclk.
 
 Power
@@ -670,22 +673,18 @@ classes:
   ``pslverr_q`` and the enable of ``u_rdata_gate`` (98 endpoints) on the APB
   side.
 - idle scan input: the SI pin of a flop whose scan enable is held at 0, so the
-  flop takes D. These are the eight chain joins between the clocks.
+  flop takes D. These are the sixteen chain joins between the clocks, two
+  on each chain.
 
 In func, func_iso and mbist every covered endpoint is in one of these classes,
 so each covered path is a reset synchroniser input or a crossing between the
 two clocks. The check fails on any other endpoint, and on an exception command
 that it cannot parse.
 
-In shift the crossing exceptions also cover three scan paths: the lock-up
-latches ``scan_lockup_5`` and ``scan_lockup_6`` to the SI pins of the next
-core_clk flops, and ``scan_in[0]`` to the SI pin of the first pclk flop
-(``u_apb_reset/stage1``). In shift both clocks come from the tester, so these
-are timed paths that the crossing section should not relax, and the check
-fails in shift until that section leaves shift out. The other six lock-up
-latch joins and seven ``scan_in`` paths have no check at the SI pin in shift,
-with or without the exceptions, so no exception covers them. Why these SI
-pins are unchecked in shift has not been looked into.
+In shift the crossing section is left out, so both clocks are timed as
+related clocks, hold included, through every lock-up latch. Only the two
+hold exceptions on D pins of crossing registers apply there, because in shift
+those pins capture nothing.
 
 The lane's ``set_case_analysis`` on ``test_mode`` covers no endpoint, because
 the lane does not read that input.

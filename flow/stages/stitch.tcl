@@ -29,6 +29,43 @@ proc clock_port {iterm} {
   error "stitch: no clock port behind [[$iterm getInst] getName]"
 }
 
+# A clock pin on its port's net, or behind buffers only.
+proc ungated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A flop whose output reaches a port, directly or through buffers and inverters.
+proc drives_port {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { return 1 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # CHAIN UNITS
 # A synchroniser's two stages stay together, first stage ahead, so that the first stage feeds only
 # its own second stage and no chain ends on it.
@@ -149,7 +186,36 @@ set clocks [lsort [dict keys $units]]
 if {$level eq "top"} {
   if {$clocks ne {core_clk pclk}} { error "stitch: top clocks are $clocks" }
   set pclk_chains [order_chains [dict get $units pclk] $chains]
-  set core_chains [order_chains [dict get $units core_clk] $chains]
+  set core_units [dict get $units core_clk]
+
+  # CHAIN TAILS
+  # Each top chain ends on a core_clk flop with a synchronous reset and an ungated clock, so that
+  # scan_out is known after reset. The pclk segment would otherwise end the chain, and most of its
+  # flops are the crossing's hold registers, which have no reset. Synthesis marks a flop with a
+  # synchronous reset by $_SDFF in its name. The flop nearest the last pclk flop of the chain is
+  # taken, leaving out flops that drive an output port, whose budgets the extra load would spend.
+  set tails {}
+  for {set k 0} {$k < $chains} {incr k} {
+    lassign [[lindex $pclk_chains $k end] getLocation] pin_x pin_y
+    set best ""
+    set best_distance ""
+    for {set i 0} {$i < [llength $core_units]} {incr i} {
+      lassign [lindex $core_units $i] x y members
+      if {[llength $members] != 1} continue
+      set inst [lindex $members 0]
+      if {![regexp {\$_SDFF(C?E)?_} [$inst getName]] || ![ungated [$inst findITerm CLK]]} continue
+      if {[drives_port $inst]} continue
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "stitch: no reset flop left to end chain $k" }
+    lappend tails [lindex $core_units $best 2 0]
+    set core_units [lreplace $core_units $best $best]
+  }
+  set core_chains [order_chains $core_units $chains]
 } else {
   if {$clocks ne {core_clk}} { error "stitch: lane clocks are $clocks" }
   set core_chains [order_chains [dict get $units core_clk] $chains]
@@ -161,7 +227,8 @@ for {set k 0} {$k < $chains} {incr k} {
   set index 0
   if {$level eq "top"} {
     # Chain k enters lane 0 from its port and runs through lanes 0 to 3 as the RTL joins them. The
-    # top's own flops follow on the net that the RTL leads to scan_out[k], core_clk flops first.
+    # top's own flops follow on the net that the RTL leads to scan_out[k]: core_clk flops, pclk
+    # flops, then the chain's tail.
     foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
       puts $chain_file "$k $index $lane lane"
       incr index
@@ -176,30 +243,29 @@ for {set k 0} {$k < $chains} {incr k} {
         $iterm connect $previous
       }
     }
-    set segments [list [lindex $core_chains $k] [lindex $pclk_chains $k]]
+    set segments [list [lindex $core_chains $k] [lindex $pclk_chains $k] [list [lindex $tails $k]]]
   } else {
     set previous [inside_net "scan_in\[$k\]"]
     set segments [list [lindex $core_chains $k]]
   }
 
-  set first_segment 1
-  foreach segment $segments {
-    if {!$first_segment} {
-      # Lock-up latch from the core_clk segment to the pclk segment, on the last core_clk flop's
-      # clock. It is open only while core_clk is low, so the pclk flop after it sees a new bit half
-      # a shift period after the launch, whatever the skew between the two clock pins.
+  set latch_names [lrange [list "" scan_lockup_$k scan_lockup_tail_$k] 0 [llength $segments]-1]
+  foreach segment $segments latch_name $latch_names {
+    if {$latch_name ne ""} {
+      # Lock-up latch at each change of clock, on the last flop's clock. It is open only while that
+      # clock is low, so the flop after it sees a new bit half a shift period after the launch,
+      # whatever the skew between the two clock pins.
       set last [$block findInst $last_name]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
+      set latch [odb::dbInst_create $block $lockup_master $latch_name]
       $latch setLocation {*}[$last getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
       set previous [output_net $latch Q]
-      puts $chain_file "$k $index scan_lockup_$k latch"
+      puts $chain_file "$k $index $latch_name latch"
       incr index
       incr lockups
     }
-    set first_segment 0
     foreach inst $segment {
       set si [$inst findITerm SI]
       $si disconnect
