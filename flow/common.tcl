@@ -151,3 +151,58 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 }
+
+# ISOLATION BOUNDARY
+# Repair can put buffers between an output of a switched lane and its clamp, where their inputs
+# would float while VDD_SW is off. Marking the clamps or those nets dont_touch stops repair_timing
+# with an error, so after each repair such a chain is moved behind its clamp. The path keeps its
+# delay, since the clamp's other inputs are static.
+proc isolation_buffers_behind_clamps {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach index {2 3} {
+    set lane [$block findInst u_lane$index]
+    if {$lane eq "NULL"} continue
+    foreach iterm [$lane getITerms] {
+      if {![$iterm isOutputSignal] || [set lane_net [$iterm getNet]] eq "NULL"} continue
+      set chain {}
+      set net $lane_net
+      while 1 {
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+      }
+      if {![llength $chain]} continue
+
+      set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]]
+          || ![string match "u_clamp$index/*" [[[lindex $loads 0] getInst] getName]]} {
+        error "isolation: the buffers on [$lane_net getName] lead to no single clamp input"
+      }
+      set clamp_input [lindex $loads 0]
+      set clamp [$clamp_input getInst]
+      set clamp_net ""
+      foreach pin [$clamp getITerms] {
+        if {[$pin isOutputSignal]} { set clamp_net [$pin getNet] }
+      }
+      if {$clamp_net eq "" || $clamp_net eq "NULL" || [llength [$clamp_net getBTerms]]} {
+        error "isolation: clamp [$clamp getName] drives no internal net"
+      }
+
+      $clamp_input disconnect
+      $clamp_input connect $lane_net
+      set first_input [[lindex $chain 0] findITerm A]
+      $first_input disconnect
+      foreach load [lmap load [$clamp_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] {
+        $load disconnect
+        $load connect $net
+      }
+      $first_input connect $clamp_net
+      incr moved [llength $chain]
+    }
+  }
+  puts "isolation: $moved buffers moved from the inputs of the clamps of lanes 2 and 3 to their outputs"
+}

@@ -203,6 +203,7 @@ foreach round {1 2 3} {
   repair_design
   upsize_slew_drivers
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  isolation_buffers_behind_clamps
   report_worst_slack -max
   report_worst_slack -min
   set resized [changed_nets $masters $signatures]

@@ -27,6 +27,7 @@ repair_design
 # SETUP REPAIR
 # Sizing and buffering only, from RVT and LVT; SLVT is kept for repair after the tree.
 repair_timing -setup -skip_last_gasp
+isolation_buffers_behind_clamps
 global_connect
 
 report_design_area

@@ -27,6 +27,7 @@ check_antennas
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin 20
+isolation_buffers_behind_clamps
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out/logs/congestion_final.rpt -verbose

@@ -437,5 +437,6 @@ estimate_parasitics -placement
 
 report_clock_skew
 repair_timing -setup -hold -hold_margin 20 -max_buffer_percent 50
+isolation_buffers_behind_clamps
 detailed_placement
 global_connect
