@@ -290,7 +290,10 @@ ir-total:
 clock-tree: $(LANE_OUT)/$(CLOCK_STAGE).odb $(TOP_OUT)/$(CLOCK_STAGE).odb
 	@LANE_ODB=$(LANE_OUT)/$(CLOCK_STAGE).odb TOP_ODB=$(TOP_OUT)/$(CLOCK_STAGE).odb LANE_OUT=$(LANE_OUT) REPORT_DIR=$(CHECKS_OUT)/clock_tree bash scripts/clock_tree.sh
 
-own-checks: flat-timing slvt-share ir-total lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim exception-endpoints upf-check top-views-check
+# Checks of the databases alone, and those that read both sign-off runs.
+OWN_CHECKS_BUILT = slvt-share lane-check-floorplan top-check-floorplan lane-check-chains top-check-chains clock-tree netsim exception-endpoints upf-check top-views-check
+OWN_CHECKS_RUNS = flat-timing ir-total
+own-checks: $(OWN_CHECKS_BUILT) $(OWN_CHECKS_RUNS)
 .PHONY: flat-timing slvt-share ir-total clock-tree own-checks
 
 # TIMING EXCEPTIONS
@@ -562,24 +565,33 @@ upf-check-fails:
 .PHONY: upf-check upf-check-fails
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command at each level (the lane first, since
-# the top's run reads the lane's), then the project's own checks. Every step runs even when an earlier
-# one fails, and the target fails if any did. RECORD=--record renews runs/signoff.csv.
+# Both levels from a clean checkout to GDS, the sign-off command at each level, then the project's
+# own checks. The lane's sign-off runs while the top is built, and the checks of the databases alone
+# run beside the top's sign-off, which must follow the lane's. The sign-off command is started
+# directly there, so that only one make runs at a time: two would race on the hash files. Every step
+# runs even when an earlier one fails, and the target fails if any did. RECORD=--record renews
+# runs/signoff.csv.
 RECORD ?=
 SIGNOFF_LOGS ?= build/logs
+SIGNOFF_JOBS ?= 6
+signoff_level = mkdir -p $(SIGNOFF_LOGS); \
+  signoff run signoff/$(1).toml $(RECORD) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_$(1).log 2>&1; \
+  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/signoff_$(1).log; exit $$status
 signoff-lane: $(LANE_OUT)/final.gds $(LANE_OUT)/final.odb
-	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/pcl_lane.toml $(RECORD) > $(SIGNOFF_LOGS)/signoff_pcl_lane.log 2>&1; \
-	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/signoff_pcl_lane.log; exit $$status
+	@$(call signoff_level,pcl_lane)
 signoff-top: $(TOP_OUT)/final.gds $(TOP_OUT)/final.odb
-	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/pcl_top.toml $(RECORD) > $(SIGNOFF_LOGS)/signoff_pcl_top.log 2>&1; \
-	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/signoff_pcl_top.log; exit $$status
-signoff: $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds
+	@$(call signoff_level,pcl_top)
+signoff:
+	@$(MAKE) --no-print-directory $(LANE_OUT)/final.gds $(LANE_OUT)/final.odb $(LANE_VIEWS)
 	@status=0; \
-	for target in signoff-lane signoff-top own-checks; do \
-	  $(MAKE) -k --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
-	done; \
+	( $(call signoff_level,pcl_lane) ) & lane=$$!; \
+	$(MAKE) --no-print-directory $(TOP_OUT)/final.gds $(TOP_OUT)/final.odb $(TOP_VIEWS) || status=1; \
+	wait $$lane || { echo "signoff-lane: FAIL"; status=1; }; \
+	[ -f $(TOP_OUT)/final.gds ] || exit 1; \
+	( $(call signoff_level,pcl_top) ) & top=$$!; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS_BUILT) || { echo "own checks: FAIL"; status=1; }; \
+	wait $$top || { echo "signoff-top: FAIL"; status=1; }; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS_RUNS) || { echo "own checks: FAIL"; status=1; }; \
 	exit $$status
 .PHONY: signoff signoff-lane signoff-top
 
