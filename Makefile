@@ -111,10 +111,10 @@ $(TOP_OUT)/views/pcl_top.lef: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.
 	@echo "top: abstract"
 	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=lef $(OPENROAD) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/abstract_lef.log; exit 1; }
-$(TOP_OUT)/views/pcl_top_%.lib: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl $(top_FILES) $(TOP_OUT)/final.odb)
+$(TOP_OUT)/views/pcl_top_%.lib: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl $(top_FILES) $(TOP_OUT)/final.odb $(LANE_OUT)/final.odb)
 	@mkdir -p $(TOP_OUT)/logs
 	@echo "top: timing view $*"
-	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=$* $(OPENROAD) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_$*.log 2>&1 \
+	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=$* sta -no_init -exit -threads $(THREADS) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_$*.log 2>&1 \
 	  || { grep -v STA-1212 $(TOP_OUT)/logs/abstract_$*.log | tail -20; exit 1; }
 top-abstract: $(TOP_VIEWS)
 .PHONY: top-abstract

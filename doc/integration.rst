@@ -31,8 +31,10 @@ level. The README says which runs they come from and what is signed off.
      - the lane's abstract, with the M6 bands open
    * - ``pcl_top_SS.lib``, ``pcl_top_TT.lib``, ``pcl_top_FF.lib`` and the
        lane's three
-     - timing views, one corner a session. The top's clock pins carry the
-       mean arrival at its registers as their clock tree path.
+     - timing views, one corner a session. The top's views are written from
+       the flat netlists of the top and its lanes with both SPEFs. Their
+       clock pins carry the mean arrival at the block's registers as their
+       clock tree path, and their input checks include the 5% derates.
    * - ``pcl_top.v``, ``pcl_lane.v``
      - final netlists
    * - ``pcl_top.spef``, ``pcl_lane.spef``
@@ -84,14 +86,24 @@ a 10% derate. Every other cell and net is derated by 5%, early and late.
    * - ``mbist``
      - the MBIST selects held at 1, core_clk at 1.0 GHz
 
-A Liberty view covers a block's ports only. ``make top-views-check`` times the
-top's views under a wrapper at SS and FF against flat timing of the whole
-netlist with its SPEF. On the databases of the first closing attempt
-(ce4fd41) every budget is met in both, but the views are optimistic by 29.7 to
-90.2 ps on every input port group and within 10 ps or pessimistic (by up to
-46.5 ps) on the outputs, so the check fails. ``write_timing_model`` leaves the
-SDC's 5% derates out of the model, which explains most of the difference. Until
-that is fixed, time the block's inputs with the margins above or flat.
+A Liberty view covers a block's ports only. ``write_timing_model`` sets the
+SDC's derates aside, so the checks that it writes for the inputs leave out the
+5% OCV on the data path and on both clock paths, up to 75 ps at SS on the
+top's 570 ps tree. The SDC also counts input delays from the register that is
+nearest the mean arrival, at its latest arrival for setup and its earliest for
+hold, about 10 ps either side of the mean at SS. Each input's setup and hold
+check in the top's views is raised by what both take from its worst slack in
+flat timing of the same corner. Output arcs are delays, which the chip's own
+derates cover.
+
+``make top-views-check`` times the top's views under a wrapper at SS and FF
+against flat timing of the whole netlist with its SPEF, for each port group.
+The check fails on a missed budget and on a view more than 10 ps optimistic.
+On the databases of the first closing attempt (ce4fd41), with the views of
+this scheme, the views were 0.5 to 9.3 ps optimistic on eight rows
+(worst ``match_ready`` at SS setup) and up to 54.4 ps pessimistic on the
+outputs (``match_outputs`` at SS setup). Before the raise the inputs were up to
+90.2 ps optimistic.
 
 Outline and pins
 ----------------

@@ -2,19 +2,19 @@ set out $::env(OUT)
 set view $::env(VIEW)
 source flow/common.tcl
 source flow/top/setup.tcl
-set_thread_count $threads
 file mkdir $out/views
-
-read_db $out/final.odb
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 # ABSTRACT
 # Every layer up to M7 is blocked except a strip along each edge that carries pins on that layer,
 # so that chip integration reaches every pin from outside the die. M8 and M9 hold only the grid, and
 # every strap on them is shown as a supply pin.
 if {$view eq "lef"} {
+  set_thread_count $threads
+  read_db $out/final.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+
   set die [$block getDieArea]
   if {[$die xMin] != 0 || [$die yMin] != 0} {
     error "top_abstract: the die starts at [$die xMin] [$die yMin], and the abstract's SIZE counts from 0 0"
@@ -244,10 +244,21 @@ if {$view eq "lef"} {
 }
 
 # TIMING VIEW
-# One corner a session, with the routed top's parasitics, its clock tree and the lanes' own views.
+# One corner a session in sta, from the flat netlists of the top and its lanes with both SPEFs, as
+# flat timing reads the block. The mean clock arrival then counts the lanes' registers too, as the
+# port budgets of flat timing and sign-off do.
 set corner [lindex [dict keys [dict filter $corner_tags value $view]] 0]
-read_views $corner
+foreach lib [concat [corner_libs $corner] [macro_libs $sram_masters]] {
+  read_liberty $lib
+}
+set lane_out $::env(LANE_OUT)
+read_verilog $lane_out/final.v
+read_verilog $out/final.v
+link_design $design
 read_spef $out/final.spef
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $lane $lane_out/final.spef
+}
 set ::sdc_for_views 1
 set ::clock_tree_built 1
 
@@ -259,6 +270,38 @@ proc set_driving_cell {args} {}
 read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+# The lane SRAMs have only a typical view and take the lane SDC's 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# DERATES
+# write_timing_model sets the SDC's derates aside, so the checks that it gives the inputs leave out
+# the OCV on the data path and on both clock paths, up to 70 ps at SS on a tree of about 600 ps.
+# Each input's setup and hold checks are raised by what the derates take from its worst slack.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs] {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths]} { dict set slacks [get_name $port] $check [get_property [lindex $paths 0] slack] }
+    }
+  }
+  return $slacks
+}
+set derated [input_slacks]
+foreach side {early late} {
+  set_timing_derate -$side 1.0 -cell_delay
+  set_timing_derate -$side 1.0 -net_delay
+  set_timing_derate -$side 1.0 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+}
+set plain [input_slacks]
+set derate_share {}
+dict for {port checks} $derated {
+  dict for {check slack} $checks {
+    if {![dict exists $plain $port $check]} { error "top_abstract: $port has a $check path only with derates" }
+    dict set derate_share $port $check [expr {max(0.0, [dict get $plain $port $check] - $slack)}]
+  }
+}
 
 set lib $out/views/${design}_$view.lib
 write_timing_model -library_name ${design}_$view $lib
@@ -268,24 +311,63 @@ write_timing_model -library_name ${design}_$view $lib
 # clock tree path, and a chip timed with ideal clocks takes those as the point where its edge
 # arrives. The port budgets count from the mean arrival at the registers, so both are set to that
 # mean, where the SDC's budgets and the chip's own registers meet.
+#
+# The SDC realizes the mean as the register that at_mean_arrival takes as nearest to it, launching
+# inputs at its latest arrival for setup and at its earliest for hold, about 10 ps either side of
+# the mean at SS. The input checks are raised by that spread as well, so the view keeps the SDC's
+# budgets.
+sta::worst_slack_cmd max
+set references {}
 set means {}
+set spreads {}
 foreach clock [all_clocks] {
+  set name [get_name $clock]
   set port [get_name [lindex [get_property $clock sources] 0]]
-  dict set means $port [mean_clock_arrival [get_name $clock]]
+  set chosen [array names ::clock_arrival::chosen "$name,*"]
+  if {[llength $chosen] != 1} { error "top_abstract: the SDC took [llength $chosen] reference registers for $name, one expected" }
+  set vertex [lindex [$::clock_arrival::chosen([lindex $chosen 0]) vertices] 0]
+  foreach side {min max} {
+    set times [dict values [dict filter [::clock_arrival::edges $vertex rise $side] script {key time} {
+      expr {[lindex $key 0] eq $name && [lindex $key 2] eq "rise"}
+    }]]
+    if {[llength $times] != 1} { error "top_abstract: [llength $times] $side rising arrivals of $name at its reference register" }
+    dict set references $port $side [sta::time_sta_ui [lindex $times 0]]
+  }
+  dict set means $port [mean_clock_arrival $name]
+  dict set spreads $name setup [expr {max(0.0, [dict get $references $port max] - [dict get $means $port])}]
+  dict set spreads $name hold [expr {max(0.0, [dict get $means $port] - [dict get $references $port min])}]
+  puts [format "top_abstract: %s reference register %s at %.1f to %.1f ps, mean register arrival %.1f ps" \
+    $name [lindex [split [lindex $chosen 0] ,] 1] [dict get $references $port min] [dict get $references $port max] \
+    [dict get $means $port]]
 }
 set handle [open $lib]
 set lines [split [read $handle] "\n"]
 close $handle
 set pin ""
 set tree 0
+set related ""
+set check ""
 set edited {}
+set raised {}
 set kept {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} { set tree 0 }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set tree 0
+    set check ""
+  }
   if {[regexp {^\s*timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line]} { set tree 1 }
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;} $line -> related
+  regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check
   if {$tree && [dict exists $means $pin] && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head value tail]} {
     set line $head[format %.5f [dict get $means $pin]]$tail
     dict lappend edited $pin $value
+  }
+  if {$check ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head value tail]} {
+    if {![dict exists $derate_share $pin $check]} { error "top_abstract: $lib has a $check check on $pin, which has no $check path" }
+    if {![dict exists $spreads $related $check]} { error "top_abstract: $lib checks $pin against $related, which is no clock of the SDC" }
+    set share [expr {[dict get $derate_share $pin $check] + [dict get $spreads $related $check]}]
+    set line $head[format %.5f [expr {$value + $share}]]$tail
+    dict lappend raised $check $share
   }
   lappend kept $line
 }
@@ -297,6 +379,12 @@ dict for {port mean} $means {
   set tool [dict get $edited $port]
   puts [format "top_abstract: %s clock tree path %.1f to %.1f ps set to the mean register arrival, %.1f ps" \
     $port [tcl::mathfunc::min {*}$tool] [tcl::mathfunc::max {*}$tool] $mean]
+}
+foreach check {setup hold} {
+  if {![dict exists $raised $check]} { error "top_abstract: $lib has no $check check on an input" }
+  set shares [dict get $raised $check]
+  puts [format "top_abstract: %d %s checks raised for the derates and the reference register by %.1f to %.1f ps" \
+    [llength $shares] $check [tcl::mathfunc::min {*}$shares] [tcl::mathfunc::max {*}$shares]]
 }
 set handle [open $lib w]
 puts -nonewline $handle [join $kept "\n"]
