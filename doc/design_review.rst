@@ -241,9 +241,36 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
        lane's pins. Found by ``make upf-check`` on the final database of the
        first closing attempt.
      - serious
-     - Not fixed yet. Marking every output net of the switched lanes
-       dont_touch at placement made the placement's setup repair stop with
-       ODB-0373 (a connection to a dont_touch net), so that change was not
-       kept. The miss is listed in the pending list.
-     - ``make upf-check``, which fails on the final database of the first
-       closing attempt
+     - After every repair at placement, the clock stage, global route and
+       the ECO rounds, a buffer chain between a switched lane's output and
+       its clamp is moved behind the clamp, which keeps the path's delay.
+       Marking the clamps or those nets dont_touch instead stops
+       ``repair_timing`` with RSZ-3009 or ODB-0373.
+     - ``make upf-check`` on the clock-stage database of the first closing
+       attempt after the move (22 buffers moved, PASS); closing run,
+       ``make upf-check``
+   * - F12
+     - ``scan_out`` is unknown after reset in the isolation simulation, in
+       the top with lanes 2-3 at X and equally in the shadow top. Two chains
+       end on hold registers of the table crossing, which have no reset, a
+       consequence of putting the top's own segment last (F3).
+     - minor
+     - Each top chain ends on a core_clk flop with a synchronous reset and an
+       ungated clock, behind a second lock-up latch after the pclk flops. The
+       scan outputs count from core_clk.
+     - isolation and scan shift simulations on the stitched netlist of the
+       first closing attempt's placement (PASS); closing run,
+       ``make isolation-sim`` and ``make scan-shift-sim``
+   * - F13
+     - The top's Liberty views are 29.7 to 90.2 ps optimistic on every input
+       port group at SS and FF against flat timing. ``write_timing_model``
+       sets the SDC's derates aside, and the SDC launches inputs from a
+       reference register's latest (setup) or earliest (hold) arrival, not
+       from the mean.
+     - serious
+     - The views are written from the flat netlists, and each input check is
+       raised by what the derates and the reference register's spread take
+       from its worst slack in the same session.
+     - ``make top-views-check`` on the first closing attempt's databases
+       (worst row 9.3 ps optimistic, PASS); closing run,
+       ``make top-views-check``
