@@ -31,9 +31,9 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
    * - R2
      - Boot code loads lane 2 while it is in reset and isolated. The clamped
        ``lane_idle`` reads 1, the request goes out, the clamped ``tbl_done``
-       never rises and ``apb_pready`` stays low. An MBIST start on an isolated
-       lane never finishes. A table write during MBIST collides with the MBIST
-       mux.
+       stays low, and ``apb_pready`` does not rise. An MBIST start on an
+       isolated lane does not finish. A table write during MBIST collides
+       with the MBIST mux.
      - serious
      - The core side checks each access on arrival and refuses it at once
        with ``apb_pslverr`` unless every target lane is out of reset and
@@ -42,8 +42,8 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - ``refused``
    * - R3
      - One write clears lane 2's enable and sets its isolation and reset
-       mid-traffic. Its headers in flight never finish, their slots are never
-       freed, and after power-up the lane is never chosen again.
+       mid-traffic. Its headers in flight do not finish and their slots stay
+       taken, so after power-up the lane is not chosen again.
      - serious
      - Setting a lane's reset or isolation bit is refused unless the lane is
        disabled and idle. The power-down and power-up order is specified.
@@ -64,7 +64,7 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - minor
      - No ``macro_mw`` is set, and the grids are sized for the Liberty
        figure, which is above the requirements' estimates.
-     - sign-off power and ir at both levels (not run yet)
+     - sign-off power and IR at both levels (first closing attempt, pass)
    * - R6
      - At 80 x 230 um the lane is 50.1% used, not 52%, and a 360 x 425 um top
        is 52.1%, not 54%.
@@ -78,7 +78,8 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - minor
      - East-west top routing over the lanes uses the reserved third of M6. M7
        carries vertical drops and the power straps.
-     - lane abstract with the M6 bands open; top global route (not run yet)
+     - lane abstract with the M6 bands open, and the top's global route (no
+       overflow, first closing attempt)
    * - S1
      - A rule write stalls bank 0 in the cycle where the header's first
        candidate (bank 0) would be read, while bank 1 checks its last
@@ -96,7 +97,7 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - serious
      - Each lane's candidates are queued for each bank separately, four deep,
        and lane order is restored before the survivor hold. The single result
-       register of the plan was never built, so the failing pattern was not
+       register of the plan was not built, so the failing pattern was not
        reproduced here.
      - ``stalls`` (rate measured again after a long stall)
    * - S3
@@ -136,8 +137,9 @@ Findings after the second top route
 Reading the second top route and its sign-off run gave the cases below. Each
 is fixed in the flow, the constraints or the bench, and covered by the run
 named in the last column. "Closing run" is the clean-checkout ``make signoff``
-run that is still to come. Its first attempt (``runs/closure-first.rst``)
-already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
+run that is still to come. Its first attempt (run record *Closing run, first
+attempt*) passed the sign-off checks for F1 to F4 and F9, and the project
+check for F5.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +151,12 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
      - fix
      - covered by
    * - F1
-     - Hold misses by 9.3 ps at FF from ``hdr_data[6]`` into the ingress
-       skid register, while the ECO round saw +42.6 ps on the same path. The
-       ECO round extracted the routed database before its own rerouting, and
-       the rerouting removed 14 fF of coupling from the input's net.
+     - At sign-off of the second top route, hold misses by 9.3 ps at FF from
+       ``hdr_data[6]`` into the ingress skid register, while that route's ECO
+       round saw +42.6 ps on the same path. The ECO round extracted the routed
+       database before its rerouting, and the rerouting removed 14 fF of
+       coupling from the input's net. The flow's final report also read the
+       SDC before the SPEF (run record *Top, second route*, ECO round).
      - serious
      - The ECO stage repairs in rounds. Each round extracts the current
        routed database in a session of its own and reads the SDC after the
@@ -179,7 +183,7 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
        ``make scan-shift-sim``
    * - F4
      - The crossing bounds apply in shift too, so the hold check through the
-       lock-up latches between the two clocks is never made.
+       lock-up latches between the two clocks is not made.
      - serious
      - In shift the two clocks are timed as related clocks. The crossing
        bounds stay in the other modes.
@@ -203,8 +207,8 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
      - minor
      - Not fixed. No bench case was found that reaches a merge step with
        field 1's head invalid, and a bounded proof of fetchers 0-1 with the
-       unit found none within 21 cycles of reset. No unbounded proof exists,
-       so the mutant stays listed as a survivor.
+       unit found none within 21 cycles of reset. No unbounded proof
+       finished, so the mutant stays listed as a survivor.
      - ``tests/formal`` (bounded only), ``signoff`` mutants at the lane
    * - F8
      - Lane hold at sign-off is +2.7 ps, and hold inside a lane reads a few
@@ -235,11 +239,11 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
      - ECO rounds on the routed top of the first closing attempt (28 drivers
        upsized, no slew miss left); closing run, electrical at the top
    * - F11
-     - Hold repair at the top's clock stage put 23 buffers on VDD between
-       outputs of ``u_lane2`` and ``u_lane3`` and their clamps. Their inputs
-       float while VDD_SW is off, so the isolation boundary is not at the
-       lane's pins. Found by ``make upf-check`` on the final database of the
-       first closing attempt.
+     - Hold repair at the top's clock stage put buffers on VDD between
+       outputs of ``u_lane2`` and ``u_lane3`` and their clamps.
+       ``make upf-check`` found 23 of them on the final database of the first
+       closing attempt. Their inputs float while VDD_SW is off, so the
+       isolation boundary is not at the lane's pins.
      - serious
      - After every repair at placement, the clock stage, global route and
        the ECO rounds, a buffer chain between a switched lane's output and
@@ -247,13 +251,14 @@ already passes at sign-off for F1 to F4 and F9, and the own checks for F5.
        Marking the clamps or those nets dont_touch instead stops
        ``repair_timing`` with RSZ-3009 or ODB-0373.
      - ``make upf-check`` on the clock-stage database of the first closing
-       attempt after the move (22 buffers moved, PASS); closing run,
-       ``make upf-check``
+       attempt after the move (22 buffers at that stage, all moved, PASS);
+       closing run, ``make upf-check``
    * - F12
      - ``scan_out`` is unknown after reset in the isolation simulation, in
-       the top with lanes 2-3 at X and equally in the shadow top. Two chains
-       end on hold registers of the table crossing, which have no reset, a
-       consequence of putting the top's own segment last (F3).
+       the top with lanes 2-3 at X, and equally in a reference copy of the top
+       whose lanes 2-3 are idle. Two chains end on hold registers of the table
+       crossing, which have no reset, a consequence of putting the top's own
+       segment last (F3).
      - minor
      - Each top chain ends on a core_clk flop with a synchronous reset and an
        ungated clock, behind a second lock-up latch after the pclk flops. The

@@ -1,10 +1,9 @@
 Molokai-PCL integration notes
 =============================
 
-These notes are for the chip team that places the block. The block is one
-hard macro (``pcl_top``) with four copies of one hardened lane inside it. The
-chip carries two blocks, one per traffic direction. Both copies take the same
-views and are integrated the same way.
+``pcl_top`` is one hard macro that contains four copies of one hardened lane.
+The chip carries two of these blocks, one per traffic direction, and both take
+the same views and are integrated the same way.
 
 Views
 -----
@@ -24,9 +23,9 @@ level. The README says which runs they come from and what is signed off.
      - layout of both levels. The top's holds the lane's layout in its four
        places.
    * - ``pcl_top.lef``
-     - the block's abstract. M1 to M7 are blocked but for a strip along each
-       edge that carries pins, the M8 and M9 straps are supply pins, and
-       each bump site is a port of class BUMP on its rail.
+     - the block's abstract. M1 to M7 are blocked except for a pin strip
+       along each edge. The M8 and M9 straps are supply pins, and each bump
+       site is a port of class BUMP on its rail.
    * - ``pcl_lane.lef``
      - the lane's abstract, with the M6 bands open
    * - ``pcl_top_SS.lib``, ``pcl_top_TT.lib``, ``pcl_top_FF.lib`` and the
@@ -86,15 +85,15 @@ a 10% derate. Every other cell and net is derated by 5%, early and late.
    * - ``mbist``
      - the MBIST selects held at 1, core_clk at 1.0 GHz
 
-A Liberty view covers a block's ports only. ``write_timing_model`` sets the
-SDC's derates aside, so the checks that it writes for the inputs leave out the
-5% OCV on the data path and on both clock paths, up to 75 ps at SS on the
-top's 570 ps tree. The SDC also counts input delays from the register that is
-nearest the mean arrival, at its latest arrival for setup and its earliest for
-hold, about 10 ps either side of the mean at SS. Each input's setup and hold
-check in the top's views is raised by what both take from its worst slack in
-flat timing of the same corner. Output arcs are delays, which the chip's own
-derates cover.
+``write_timing_model`` sets the SDC's derates aside, so the checks that it
+writes for the inputs leave out the 5% OCV on the data path and on both clock
+paths (up to 75 ps at SS on the top's 570 ps tree). The SDC also launches
+inputs from a reference register, the one nearest the mean arrival, at its
+latest arrival for setup and its earliest for hold. That register sits about
+10 ps either side of the mean at SS. Each input's setup and hold check in the
+top's views is raised by the slack that these two effects take from the
+input's worst path in flat timing at the same corner. Output arcs are delays,
+and the chip's derates cover them.
 
 ``make top-views-check`` times the top's views under a wrapper at SS and FF
 against flat timing of the whole netlist with its SPEF, for each port group.
@@ -197,7 +196,7 @@ in rows 4 to 7.
      - every other site
 
 ``pcl_top_bumps.csv`` gives each bump's name, net and centre. Each bump lands
-on an M9 strap of its own net, and those straps are the block's supply pins.
+on an M9 strap of its net, and those straps are the block's supply pins.
 
 The IR limit is 3% of 0.7 V at 1.25 times the peak workload power, counted
 from the bumps: 2.4% (16.8 mV) at the peak workload, of which 1.9% is the
@@ -234,15 +233,15 @@ Clocks
 The insertion delays come from ``make clock-tree`` on the top's clock-tree
 database with placement parasitics (first closing attempt, ce4fd41). The lane
 pins see core_clk at 683.0 to 684.1 ps at SS, and each lane adds about 249 ps
-to its own registers.
+to the lane's registers.
 
 Both clock pins are on the south edge, and each drives one large buffer beside
 it. The clocks are asynchronous. Every crossing inside is a two-flop
 synchroniser or held data qualified by one, so the chip needs no relation
 between them outside scan shift.
 
-The block was timed with these uncertainties on its own propagated tree, so
-they must cover the jitter of the clocks at its pins. Its port budgets count
+The block was timed with these uncertainties on its propagated clock tree.
+They must therefore cover the clock jitter at its pins. Its port budgets count
 from the mean clock arrival at its registers, so the chip's tree should reach
 the block's clock pin earlier than the neighbours' registers by the insertion
 delay above.
@@ -281,9 +280,9 @@ block's registers:
      - the chip's reset controller
 
 Every input is timed as driven by a BUFx2_ASAP7_75t_R, and every output with
-a 4 fF load. The minimum delay outside is 0 on every port: an input must not
-change before the clock edge reaches the block's registers, and an output may
-change as soon as it does.
+a 4 fF load. The minimum delay outside is 0 on every port. An input must
+therefore hold until the clock edge reaches the block's registers, and an
+output can change as soon as it does.
 
 Resets
 ------
@@ -297,13 +296,12 @@ Resets
      - notes
    * - ``core_rst_n``
      - 16 core_clk cycles
-     - asserted low, synchronised inside. ``hdr_ready`` and ``match_valid``
-       are 0 from the fourth cycle of the reset until at least the second
-       cycle after it.
+     - asserted low, synchronised inside. Port values during and after reset
+       are given in the Molokai-PCL interface note, Resets.
    * - ``presetn``
      - 4 pclk cycles
-     - asserted low, synchronised inside. ``apb_pready`` and ``apb_pslverr``
-       are 0 from the third pclk cycle of the reset until the next answer.
+     - asserted low, synchronised inside. Port values during and after reset
+       are given in the Molokai-PCL interface note, Resets.
    * - ``LANE_RESET`` bit
      - 16 core_clk cycles, and the rail ramp on power-up
      - held by software, one bit a lane
@@ -321,8 +319,9 @@ After ``core_rst_n`` every lane is disabled, lanes 2-3 are in reset and
 isolated, and no table is loaded. VDD_SW may therefore stay off from power-on
 until software brings lanes 2-3 up. Software then:
 
-1. brings lanes 2-3 up as in the power-up sequence below, if they are to run
-   (lanes 0-1 are already out of reset);
+1. brings lanes 2-3 up as in the power-up sequence of the Molokai-PCL
+   interface note (Lane power-down and power-up), if they are to run (lanes
+   0-1 are already out of reset);
 2. loads the rule banks and the lane tables of all running lanes, using the
    lane mask to write one table to every lane at once;
 3. sets ``LANE_ENABLE``.
@@ -351,11 +350,12 @@ Power-up:
 5. load the lane tables again;
 6. set ``LANE_ENABLE``.
 
-The admission rules refuse isolation or reset of a busy lane and a table
-access to a lane in reset or isolation. Clearing a bit is always accepted, and
-the block cannot see the rail, so software must not clear ``LANE_ISOLATE``
-before VDD_SW has settled. ``pcl_top.upf`` describes the same arrangement,
-with the clamps as existing isolation cells at the parent:
+The admission rules refuse
+isolation or reset of a busy lane and a table access to a lane in reset or
+isolation. Clearing a bit is always accepted, and the block cannot see the
+rail, so software must not clear ``LANE_ISOLATE`` before VDD_SW has settled.
+``pcl_top.upf`` describes the same arrangement, with the clamps as existing
+isolation cells at the parent:
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +379,16 @@ with the clamps as existing isolation cells at the parent:
 
 The clamps are in the netlist, so a chip tool must not insert isolation cells
 for these strategies. The UPF has no power switch, because the board switches
-VDD_SW, and no level shifters, because both rails are at 0.7 V. ``make
-upf-check`` holds the UPF to the top's final database: every supply pin on its
-domain's net, every output of lanes 2-3 loaded only by a clamp on VDD that
-gives the clamp value while its signal is high, and every clamp enable coming
-from its lane's isolation register with ``test_mode`` at 0.
+VDD_SW, and no level shifters, because both rails are at 0.7 V.
+
+``make upf-check`` compares the UPF with the top's final database. It checks
+that:
+
+- each supply pin is on its domain's net
+- each output of lanes 2-3 drives only a clamp on VDD that gives the clamp
+  value while its isolation signal is high
+- each clamp enable comes from its lane's isolation register with
+  ``test_mode`` at 0
 
 ``test_mode`` opens every clamp whatever the isolation bits, so both rails
 must be on in scan test.
@@ -398,23 +403,21 @@ hold until the unit's next start or a core reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 25 75
 
    * - unit
      - accepted only when
-     - length
    * - lane i
      - the lane is out of reset and isolation, disabled, idle and not under
        MBIST
-     - 2,561 core_clk cycles
    * - rule banks
      - every lane is disabled and idle, no header is in flight and the top
        MBIST is not running
-     - under 22,000 core_clk cycles
 
-MBIST runs at 1.0 GHz on core_clk. Lanes 2-3 need VDD_SW on and the power-up
-sequence done first. The test overwrites every word of the tables it tests,
-so they must be loaded again afterwards.
+MBIST runs at 1.0 GHz on core_clk, and the length of each test is given in
+the Molokai-PCL interface note, MBIST. Lanes 2-3 need VDD_SW on and the
+power-up sequence done first. The test overwrites every word of the tables it
+tests, so they must be loaded again afterwards.
 
 Scan
 ----
@@ -431,9 +434,11 @@ stitch stage of each level writes the order of every chain to
 ``scan_chains.txt`` beside its databases. That file is not in the hand-off
 set.
 
-Each chain holds 521 or 522 flops in each lane and 599 to 602 in the top, of
-which about 32 are pclk flops behind the lock-up latch, 2,683 to 2,688 flops
-in all (first closing attempt, ce4fd41).
+At the first closing attempt (ce4fd41), before the tail was added, each chain
+held 521 or 522 flops in each lane and 599 to 602 in the top, about 32 of them
+pclk flops, 2,683 to 2,688 flops in all, with one lock-up latch. The tail flop
+is taken from the top's core_clk flops, so the tail adds the second lock-up
+latch to each chain but no flop to the block.
 
 Shift:
 

@@ -1,11 +1,11 @@
 Molokai-PCL interface
 =====================
 
-This note gives what is seen at the ports and registers of ``pcl_top`` and
-``pcl_lane``: the signals, the bit fields, the register map, the table formats
-and the outcome wherever two requests meet on one address or resource. The
-testbench and the reference model are written from it. The plan (function,
-pipeline, floorplan and clocking) is in the specification.
+``pcl_top`` takes packet headers on a 128-bit valid/ready link and returns one
+64-bit word for each rule that matches. Software loads its tables and controls
+its lanes over a 32-bit APB port. The testbench and the reference model are
+written from this note. The block's internal design is in the Molokai-PCL
+specification.
 
 All times are in core_clk cycles (1.0 ns) unless they name pclk (10 ns).
 
@@ -177,8 +177,8 @@ Rule lists
 
 A list is ``list_words`` consecutive words of the field's list table (256 words
 of 64 bits), starting at ``list_addr``. Addresses wrap modulo 256. Each word
-holds up to K rule IDs, where K is the lane parameter (IDs per list word, 3 to
-5, see the specification for its value).
+holds up to K rule IDs. K is the lane parameter for IDs per list word (3 to 5),
+and its value is given in the Molokai-PCL specification, Sizing parameter K.
 
 .. list-table:: List word
    :header-rows: 1
@@ -192,8 +192,8 @@ holds up to K rule IDs, where K is the lane parameter (IDs per list word, 3 to
      - number of IDs in the word, 0 to K
    * - 12i+11:12i
      - ``id[i]``
-     - ID ``i`` of the word, for ``i < count``; slots at or above ``count``
-       are ignored
+     - ID ``i`` of the word, for ``i < count``. Slots at or above ``count``
+       are ignored.
 
 The IDs of a list, read word by word and slot by slot, must be strictly
 ascending. The result of a list that breaks this rule is not defined. A list
@@ -309,8 +309,8 @@ admission rules refuse completes with ``apb_pslverr`` and changes nothing.
      - RW
      - pclk
      - none
-     - a write starts a table access (see below); a read returns the last
-       command written
+     - A write starts a table access (see below). A read returns the last
+       command written.
    * - 0x010
      - ``TBL_RDATA_LO``
      - RO
@@ -340,13 +340,13 @@ admission rules refuse completes with ``apb_pslverr`` and changes nothing.
      - RW
      - core
      - 0xC
-     - [3:2] outputs of lane 2, 3 clamped; bits 1:0 read 0 and are ignored
+     - [3:2] outputs of lane 2, 3 clamped. Bits 1:0 read 0 and are ignored.
    * - 0x02C
      - ``BIST_START``
      - WO
      - core
      -
-     - [3:0] start the MBIST of lane i, [4] start the top MBIST; reads as 0
+     - [3:0] start the MBIST of lane i, [4] start the top MBIST. Reads as 0.
    * - 0x030
      - ``BIST_STATUS``
      - RO
@@ -383,8 +383,8 @@ refuse it. A refused access sends nothing to the lanes or banks and leaves
      - meaning
    * - 11:0
      - ``index``
-     - lane table: word address in 7:0 (11:8 must be 0); rule banks: the rule
-       ID (bank ``index[0]``, entry ``index[11:1]``)
+     - Lane table: word address in 7:0 (11:8 must be 0). Rule banks: the rule
+       ID (bank ``index[0]``, entry ``index[11:1]``).
    * - 14:12
      - ``ram``
      - lane table: 0 to 3 node table of field 0 to 3, 4 to 7 list table of
@@ -442,10 +442,10 @@ Rule updates under traffic
 
 A rule entry access may arrive while candidates are being checked. It takes its
 bank for one cycle, and both rule-bank pipelines and both arbiters then stall
-for that cycle, so that candidates of one lane keep their order. A candidate is
-checked against the entry as it stands when its bank is read: a candidate read
-after the write sees the new entry, one read before sees the old. Which
-candidates of a header fall before the write is free.
+for that cycle, so that candidates of one lane keep their order. Each candidate
+is checked against the entry as it stands when its bank is read. A candidate
+read after the write sees the new entry, and one read before it sees the old
+entry. Which candidates of a header fall before the write is free.
 
 MBIST
 ~~~~~
@@ -454,7 +454,8 @@ A lane's MBIST runs March C- over its eight SRAMs in parallel, and the top's
 over both rule banks. The start sets the running bit and clears done and
 failed. At the end the running bit clears, done sets, and failed is 1 if any
 read differed. Done and failed hold until the next start of that unit or a core
-reset. A lane MBIST takes under 3,000 cycles and the top MBIST under 22,000.
+reset. A lane MBIST takes 2,561 cycles from the lane's ``bist_start`` pulse,
+and the top MBIST under 22,000.
 MBIST overwrites every word of the tables it tests, so the tables must be
 loaded again afterwards.
 
@@ -504,9 +505,10 @@ A reset of one domain alone, in each phase of a table or register access:
    * - ``core_rst_n`` after the core side has done the access, before the
        pclk side has seen the acknowledge
      - The core side does the access again after the reset, under the state
-       after reset. A write then leaves the same word; a read returns the same
-       word. If the second check refuses it, the access completes with
-       ``apb_pslverr``, although the first write has taken effect.
+       after reset. A repeated write leaves the same word, and a repeated read
+       returns the same word. If the second check refuses the access, it
+       completes with ``apb_pslverr``, although the first write has already
+       taken effect.
    * - ``core_rst_n`` after the pclk side's synchroniser has seen the
        acknowledge
      - The access completes as done before the reset. A read returns the word
@@ -539,7 +541,7 @@ flop, and every input goes to a flop through at most two gates.
        top
    * - ``in_valid``, ``in_ready``
      - in, out
-     - header handshake; a header is taken in a cycle with both. ``in_ready``
+     - Header handshake. A header is taken in a cycle with both. ``in_ready``
        comes from a flop, and is 0 for at least the seven cycles after a
        header is taken.
    * - ``in_key[95:0]``
@@ -547,8 +549,8 @@ flop, and every input goes to a flop through at most two gates.
      - the four field keys, as header bits 95:0
    * - ``in_slot[2:0]``
      - in
-     - the top's slot number for the header, returned with its results; at
-       most one header of a slot is in the lane at a time
+     - The top's slot number for the header, returned with its results. At
+       most one header of a slot is in the lane at a time.
    * - ``res_valid``, ``res_ready``
      - out, in
      - candidate handshake, one candidate a transfer
@@ -564,8 +566,7 @@ flop, and every input goes to a flop through at most two gates.
        header and ahead of earlier headers' candidates.
    * - ``lane_idle``
      - out
-     - 1 when the lane holds no header: the context table and the output FIFO
-       are empty
+     - 1 when the lane holds no header (context table and output FIFO empty)
    * - ``tbl_valid``, ``tbl_write``, ``tbl_ram[2:0]``, ``tbl_addr[7:0]``,
        ``tbl_wdata[63:0]``
      - in
@@ -573,9 +574,9 @@ flop, and every input goes to a flop through at most two gates.
        while the lane is out of reset, disabled, idle and not under MBIST.
    * - ``tbl_rdata[63:0]``, ``tbl_done``
      - out
-     - ``tbl_done`` is a one-cycle pulse 3 to 8 cycles after ``tbl_valid``;
-       ``tbl_rdata`` is the word read, valid with ``tbl_done`` and held until
-       the next request
+     - ``tbl_done`` is a one-cycle pulse 3 to 8 cycles after ``tbl_valid``.
+       ``tbl_rdata`` holds the word read from ``tbl_done`` until the next
+       request.
    * - ``bist_mode``
      - in
      - 1 gives the lane's eight SRAMs to its MBIST. It rises at least one cycle
@@ -586,7 +587,7 @@ flop, and every input goes to a flop through at most two gates.
    * - ``bist_done``, ``bist_fail``
      - out
      - ``bist_done`` is 0 after reset and after ``bist_start``, and 1 once the
-       MBIST has ended; ``bist_fail`` is valid while ``bist_done`` is 1
+       MBIST has ended. ``bist_fail`` is valid while ``bist_done`` is 1.
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, in, out
      - scan, as at the top
@@ -617,10 +618,23 @@ included.
 Lane power-down and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power-down of lanes 2-3: clear their ``LANE_ENABLE`` bits, wait until
-``LANE_STATUS`` shows them idle, set ``LANE_ISOLATE``, set ``LANE_RESET``, then
-switch VDD_SW off. Power-up: switch VDD_SW on, keep ``LANE_RESET`` set for at
-least the lane reset minimum, clear ``LANE_ISOLATE``, clear ``LANE_RESET``,
-load the lane tables again, and set ``LANE_ENABLE``. Out of this order the
-admission rules refuse the write (isolation or reset of a busy lane, a table
-access to a lane in reset or isolation).
+Software powers lanes 2-3 down in this order:
+
+1. Clear their ``LANE_ENABLE`` bits.
+2. Wait until ``LANE_STATUS`` shows them idle.
+3. Set their ``LANE_ISOLATE`` bits.
+4. Set their ``LANE_RESET`` bits.
+5. Switch VDD_SW off.
+
+It powers them up in this order:
+
+1. Switch VDD_SW on.
+2. Keep ``LANE_RESET`` set until the rail has settled, and for at least the
+   lane reset minimum (see Resets).
+3. Clear ``LANE_ISOLATE``.
+4. Clear ``LANE_RESET``.
+5. Load the lane tables again.
+6. Set ``LANE_ENABLE``.
+
+Out of this order the admission rules refuse the write (isolation or reset of
+a busy lane, a table access to a lane in reset or isolation).

@@ -2,11 +2,12 @@ Molokai-PCL specification
 =========================
 
 Molokai-PCL is the multi-match packet classifier of the intrusion-detection
-chip. It takes one packet header a cycle pair on a 128-bit link, finds every
-rule whose source prefix, destination prefix, source port and destination port
-lists all contain it, drops the rules whose protocol, TCP-flag or
-connection-state condition fails, and sends each surviving rule on a 64-bit
-match link. The chip carries two copies, one per traffic direction.
+chip. It accepts one packet header every two cycles on a 128-bit link. A rule
+matches when it appears in the rule lists found for the source prefix,
+destination prefix, source port and destination port. Rules whose protocol,
+TCP-flag or connection-state condition fails are dropped, and each surviving
+rule is sent on a 64-bit match link. The chip carries two copies, one per
+traffic direction.
 
 The block is built in ASAP7 at 1.0 GHz as four identical lane partitions
 (``pcl_lane``, instances ``u_lane0`` to ``u_lane3``) under one top level
@@ -40,7 +41,7 @@ Top
   free slot. The slot table (4 lanes x 8 slots) keeps each header's tag,
   protocol, TCP flags and flow state, and the lane gets only the four keys and
   the slot number. ``in_valid``, ``in_key`` and ``in_slot`` are registered for
-  each lane, so the next header must already wait in that register when the
+  each lane, and the next header must already wait in that register when the
   lane's ``in_ready`` rises. A lane therefore counts as ready six cycles after
   it took a header, once it has taken one since it left reset or isolation.
   Waiting for ``in_ready`` instead would cost a cycle a header (9 cycles a
@@ -49,10 +50,10 @@ Top
   the lane's candidate and empty strobe. For lanes 2-3 it sits behind the
   clamps.
 - **Bank queues and arbiters.** Each lane's candidates are queued separately
-  for each bank, four deep. Bank ``id[0]`` is chosen, so consecutive IDs
-  alternate. One round-robin arbiter for each bank takes a candidate a cycle
-  from the four lanes' queues of its bank, so two candidates of different banks
-  are checked in one cycle.
+  for each bank, four deep. The bank is selected by ``id[0]``, and consecutive
+  IDs alternate between the banks. One round-robin arbiter per bank takes one
+  candidate a cycle from the four lane queues of that bank. Two candidates in
+  different banks are therefore checked in the same cycle.
 - **Rule check.** Both 2048x39 banks are read every cycle, each with its own
   pipeline of equal length. When either bank stalls (an APB access has taken it
   for a cycle), both pipelines and both arbiters stall together. Each lane's
@@ -80,21 +81,21 @@ Lane
 ~~~~
 
 - **Field walkers.** Four walkers (source prefix, destination prefix, source
-  port, destination port), each with its own 256x64 node SRAM. A tree level is
-  a fixed two-cycle loop: the node word read from the SRAM is registered, then
-  a 32-bit unsigned compare of key and threshold selects the child address,
-  which goes straight to the SRAM address pins. The SRAM reads every cycle, so
-  a walker interleaves two headers on alternate cycles. A walk always takes
-  sixteen cycles, whatever the leaf depth.
+  port, destination port), each with a 256x64 node SRAM. A tree level is a
+  fixed loop of two cycles. The node word read from the SRAM is registered,
+  and in the next cycle a 32-bit unsigned compare of key and threshold selects
+  the child address, which drives the SRAM address pins directly. The SRAM
+  reads every cycle, so a walker interleaves two headers on alternate cycles.
+  A walk always takes sixteen cycles, whatever the leaf depth.
 - **List fetchers.** A leaf gives a list address and length in words. The
-  fetcher streams the list from its own 256x64 list SRAM into a small FIFO, K
+  fetcher streams the list from its 256x64 list SRAM into a small FIFO, K
   IDs of 12 bits to a word.
 - **Intersection units.** Two units on the first level (fields 0-1 and 2-3)
   and one on the second. A step compares a block of K IDs from each side in a
-  K x K equality array and advances the side whose block ends lower, both when
-  they end equal. The advance decision is one cycle: a 12-bit compare of the
-  registered block ends and a FIFO pop. The matches of a step are packed back
-  into K-wide words for the next unit.
+  K x K equality array and advances the side whose block ends lower, or both
+  sides when the ends are equal. The advance decision (a 12-bit compare of the
+  registered block ends and a FIFO pop) completes in one cycle. The matches of
+  a step are packed back into K-wide words for the next unit.
 - **Output FIFO.** Serialises candidates to one a cycle, with ``res_last`` on a
   header's last. An empty intersection is reported by a one-cycle
   ``res_empty``.
@@ -108,15 +109,15 @@ Lane details
 - A list word whose count is above K is taken as K.
 - In a merge step a word with a count of 0 is popped at once. At the end of a
   list the side waits for the other side's end, and the last step pops both.
-  One cycle is left free after each header for the packer's second word, so a
-  header with two four-word lists takes 8 cycles, each further word one more,
-  and a one-word or empty list two.
+  One cycle is left free after each header for the packer's second word. A
+  header with two four-word lists therefore takes 8 cycles, and each further
+  word adds one. A one-word or empty list takes two.
 - List FIFOs and the middle FIFOs between the merge levels hold four words
   behind a registered head. The output FIFO holds four.
 - ``in_ready`` does not look at the context table. At most one header of a
   slot is in the lane, so eight contexts always suffice.
-- The lane MBIST drives one engine for all eight SRAMs. It takes 2,561 cycles
-  from the start pulse.
+- The lane MBIST drives one engine for all eight SRAMs. Its length is given
+  in the Molokai-PCL interface note, MBIST.
 
 Sizing parameter K
 ~~~~~~~~~~~~~~~~~~
@@ -152,18 +153,18 @@ Throughput
 ~~~~~~~~~~
 
 A walk takes 16 cycles and a walker holds two headers, so a lane takes a
-header every 8 cycles, and four lanes take one every 2. The first-level units
-merge two four-word lists in at most seven steps plus one cycle to finish, so
-eight cycles a header, which keeps up with the walkers. Each further list word
-costs a step. The second-level unit sees at most four words from each side at
-four-word inputs.
+header every 8 cycles, and four lanes take one every 2. A first-level unit
+merges two four-word lists in at most seven steps and one cycle to finish.
+That is eight cycles a header, the same rate as the walkers. Each further list
+word costs a step. The second-level unit sees at most four words from each
+side at four-word inputs.
 
-The match link carries one word a cycle, so at one header every 2 cycles it
-keeps up with two survivors a header. The two bank arbiters take two
-candidates a cycle when they fall in different banks, so up to four candidates
-a header, split between the banks, do not slow the block. Per-lane bank queues
+At one header every 2 cycles, the match link's one word a cycle keeps up
+with two survivors a header. The two bank arbiters take two candidates a cycle
+when they fall in different banks. Up to four candidates a header, split
+between the banks, therefore do not slow the block. The per-lane bank queues
 of four keep the arbiters supplied when one lane's next candidate is in the
-busy bank, so the rate returns to one header every 2 cycles after a stall of
+busy bank, and the rate returns to one header every 2 cycles after a stall of
 the match link.
 
 Latency and slots
@@ -209,12 +210,12 @@ Memories
      - rule check reads every cycle; loader reads and writes with priority
 
 Every SRAM sits behind a wrapper (``pcl_sram_256x64``, ``pcl_sram_2048x39``)
-that holds the MBIST input mux. The kit's model drives X on ``rd_out`` after a
-cycle without ``ce_in``, so read data is only used with a registered
-read-valid. The kit's Liberty gives 218 ps from clock to output and 50 ps of
-setup, in a single view that takes the 10% derate. The kit's Verilog models OR
-a write into the old word, so our own simulations use corrected models with
-the same ports.
+that holds the MBIST input mux. The PDK's SRAM model drives X on ``rd_out``
+after a cycle without ``ce_in``, so read data is used only with a registered
+read-valid. The SRAM Liberty gives 218 ps from clock to output and 50 ps of
+setup, in a single view that takes the 10% derate. The PDK Verilog models OR
+a write into the old word, and our simulations use corrected models with the
+same ports.
 
 Macros are placed R0, MX, MY or R180 only. A FinFET macro is never turned by
 90 degrees, and its M4 pins and rails would lose access if it were.
@@ -263,10 +264,11 @@ reset.
 Minimum lengths:
 
 - ``core_rst_n``: 16 core_clk cycles. The synchroniser takes two cycles, the
-  lane reset register in the top and the lane's own reset register one each,
-  and every control flop then needs one cycle of reset. Sixteen cycles also
-  keep the reset above the 10 ns needed for the pclk side to see a whole
-  request cycle of the crossing.
+  top's lane reset register and the lane's reset register take one each, and
+  control flops need one cycle of reset, five cycles in all. The length is
+  set by the pclk side instead. The reset must last over 10 ns so that the
+  pclk side sees a whole request cycle of the crossing, and 16 cycles give
+  that with margin.
 - ``presetn``: 4 pclk cycles. The synchroniser takes two cycles and the APB
   state one. The core side sees the request fall within three core_clk cycles,
   well inside the reset.
@@ -344,9 +346,13 @@ south edge. Their enable comes from the always-on isolation register, so the
 outputs of an unpowered lane read as those of an idle lane.
 
 The clamp controls are constant in every mode, so no timing repair buffers
-them. ``test_mode`` and each isolation enable therefore get a buffer tree of
-their own at placement: a buffer beside each lane's clamp controls (and its
-``test_mode`` pin) and a repeater every 100 um back to the driver.
+them. Placement therefore builds a separate buffer tree for ``test_mode`` and
+for each isolation enable. It has a buffer beside each lane's clamp controls
+(and its ``test_mode`` pin) and a repeater every 100 um back to the driver.
+After each repair at placement, the clock stage, global route and the ECO
+rounds, any buffer that repair has put between a switched lane's output and
+its clamp is moved behind the clamp, so that the clamp input is driven
+straight from the lane pin.
 
 Grid:
 
@@ -364,9 +370,10 @@ workload. It is shared as 0.5% (3.5 mV) in the lane from its M6 pins and 1.9%
 (13.3 mV) at the top from the bumps to the lane pins. The peak workload is the
 bench's workload run: all lanes at full rate with four-word lists.
 
-SRAM power. The requirements estimate 1.8 mW for a 256x64 and 2.5 mW for a
-2048x39. The kit's Liberty already charges 1.345 pJ on each clock edge, which
-is 2.69 mW a macro at 1.0 GHz, and a ``macro_mw`` setting would add to that.
+SRAM power. The hand-off requirements (Molokai-PCL partition hand-off, Power)
+estimate 1.8 mW for a 256x64 macro and 2.5 mW for a 2048x39 macro. The kit's
+Liberty already charges 1.345 pJ on each clock edge, which is 2.69 mW a macro
+at 1.0 GHz, and a ``macro_mw`` setting would add to that.
 We set no ``macro_mw`` and size both grids for the Liberty figure, which is
 above the estimates. All SRAM figures rest on the kit's abstract models and
 are estimates.
@@ -681,10 +688,9 @@ so each covered path is a reset synchroniser input or a crossing between the
 two clocks. The check fails on any other endpoint, and on an exception command
 that it cannot parse.
 
-In shift the crossing section is left out, so both clocks are timed as
-related clocks, hold included, through every lock-up latch. Only the two
-hold exceptions on D pins of crossing registers apply there, because in shift
-those pins capture nothing.
+In shift the crossing bounds are left out (see Clocks). Only the two hold
+exceptions on D pins of crossing registers apply, because those pins capture
+nothing in shift.
 
 The lane's ``set_case_analysis`` on ``test_mode`` covers no endpoint, because
 the lane does not read that input.

@@ -9,8 +9,8 @@ whole lane run failed only on clock slew, apart from pending rows::
 
 The leaf buffer ``clkbuf_leaf_45_core_clk_regs`` (BUFx8) drove eight flops and
 the clock pins of ``u_node0`` and ``u_list0``, which lie up to 70 um away at
-the west column's pin edge. The SRAM pins had been hung on the nearest
-ungated leaf, and for those two SRAMs the nearest was far off.
+the west column's pin edge. The SRAM clock pins had been connected to the
+nearest ungated leaf, and for those two SRAMs the nearest was far off.
 
 The fix is an ECO stage on the routed database (``flow/stages/eco.tcl`` with
 the lane's edit in ``flow/lane/eco.tcl``). Each SRAM clock pin gets a BUFx8

@@ -38,17 +38,17 @@ and every stage after placement now repairs at SS and FF together.
    :header-rows: 1
 
    * - figure
-     - first route
-     - next run
+     - first route (354e1a5)
+     - next run (052266e)
    * - detailed route violations
      - 6 (M4 spacing at abutted SRAMs)
-     - see :doc:`index`
-   * - WNS at SS (ps)
-     - +114.3
-     - see :doc:`index`
-   * - hold at SS (ps)
-     - -1.5
-     - see :doc:`index`
+     - 0
+   * - WNS (ps)
+     - +114.3 (SS, extracted)
+     - +9.2 (flow, SS and FF)
+   * - hold (ps)
+     - -1.5 (SS, extracted)
+     - +4.2 (flow, SS and FF)
 
 The lane's timing views written from this database give the clock pin
 11.7 fF and an insertion delay of 182 to 308 ps at SS, against 1,155 fF and

@@ -25,8 +25,9 @@ The real misses, with their causes:
      fail macros: 5 of 600 macro inputs differ from the synthesised netlist:
      u_node2.u_macro/clk, u_node0.u_macro/clk, u_list3.u_macro/clk, ...
 
-  The clock stage hung each SRAM clock pin on the nearest buffer of the tree,
-  and five of those buffers were behind a clock gate of the context table.
+  The clock stage connected each SRAM clock pin to the nearest buffer of the
+  tree, and five of those buffers were behind a clock gate of the context
+  table.
   Those SRAMs were clocked only while the gate was open. The stage now takes
   only buffers that the clock port reaches through buffers alone
   (``flow/clock_leaves.tcl``), at both levels.

@@ -9,10 +9,15 @@ on the RTL of commit 751bccf:
    pcl_lane  FAIL  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught
    pcl_top   PASS  mutants  (27 of 30, control 18 of 20)
 
-The lane's survivors sat in the second-level merge with partly filled blocks,
-count-0 words on one side, level-7 leaves, list addresses above 63 on field 3,
-and the seven cycles of ``in_ready`` low after a header, which the top never
-exercises because dispatch waits for it anyway.
+The lane's survivors sat in these cases:
+
+- second-level merge with partly filled blocks
+- count-0 words on one side
+- level-7 leaves
+- list addresses above 63 on field 3
+- the seven cycles of ``in_ready`` low after a header, which the top does not
+  exercise because dispatch offers the next header only six cycles after the
+  last
 
 We added designed tables to the ``mbist`` case for each of these and a direct
 lane bench (``pcl_lane_tb``) that holds the lane port rules. After that:

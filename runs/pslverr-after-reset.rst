@@ -1,7 +1,7 @@
 apb_pslverr after presetn
 =========================
 
-The own four-state reset simulation (``make reset-x-sim``) holds both resets
+The four-state reset simulation (``make reset-x-sim``) holds both resets
 for their minimum length from a start with every flop at X, and then requires
 every control output to be 0 or 1. On the top's netlist after the clock tree
 (commit 15efc22) it failed on one port::
@@ -11,8 +11,8 @@ every control output to be 0 or 1. On the top's netlist after the clock tree
 ``pslverr_q`` in ``pcl_apb`` had no reset and was clocked through the answer
 clock gate, which opens only for an answer. The port stayed X from power-up
 until the first completed APB access. The APB protocol reads ``PSLVERR`` only
-with ``PREADY``, and ``apb_pready`` was 0 throughout, so no bench run saw it,
-but the requirement is that no control output is unknown after reset.
+with ``PREADY``, and ``apb_pready`` was 0 throughout, so no testbench run saw
+it. A control output must still be known after reset.
 
 The register now clears in reset, and the clock gate also opens while the
 reset is asserted, so that the clearing edge reaches it (commit a69b075, the
@@ -30,4 +30,4 @@ from the third pclk cycle of ``presetn`` until the next answer.
      - pass
    * - ``reset_x_sim``, top netlist
      - FAIL, ``apb_pslverr`` unknown
-     - see :doc:`index` and the README
+     - pass at both levels (first closing attempt, ce4fd41)

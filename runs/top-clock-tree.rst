@@ -64,10 +64,11 @@ placement parasitics:
 The flow now builds the top's tree with port buffers and without sink
 clustering. That is still far from a usable tree. The remaining skew comes
 from the balancing of gated against ungated flops and from the long leaf
-nets, and needs a tree of our own for the ungated flops, or balancing by hand
-after the tree. It is left for closure.
+nets, and needs a separate tree for the ungated flops, or balancing by hand
+after the tree. The balancing after the tree, described below, does that
+work.
 
-The lanes are clocked from a small tree of their own, a root under the middle
+The lanes are clocked from a small separate tree, a root under the middle
 of the lane row, a buffer under each pair and one under each lane's clock
 pin. A single buffered wire across the four lanes had given 756 ps to lane 3
 and a hold miss of 307 ps at its inputs.
@@ -80,7 +81,7 @@ with placement parasitics and propagated clocks, and looked at the arrivals
 at the flops rather than at ``report_clock_skew``. That command pairs a flop
 with a clock gate's or a lane's clock pin and adds the uncertainty, so it
 still reads 351 ps for core_clk and 512 ps for pclk on a tree whose flops lie
-within 50 ps of each other. The tree builder's own options did not help:
+within 50 ps of each other. The tree builder's options did not help:
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +128,17 @@ the propagated arrivals at SS:
 
 - A BUFx16f every 60 um on the wire from each clock pin's buffer to the tree
   builder's root, which lay 200 um away and took over 200 ps.
-- A branch of its own for every sink more than 30 um from its leaf. An
+- A separate branch for every sink more than 30 um from its leaf. An
   ungated sink is fed from the ungated buffer whose arrival matches its old
-  leaf. A gated sink only climbs its own gate's subtree, so it never leaves
-  its gate.
+  leaf. A gated sink is moved only within the subtree of its clock gate.
 - BUFx12 steps of about 25 ps at the input of each early branch below a clock
   root. The tree builder had matched the ungated flops to the clock gates'
   inputs, about 110 ps ahead of the gated flops.
 - The same steps in front of a clock gate whose flops are early as a group,
   and in front of each leaf still early against the 80th percentile.
-- Buffers on each lane branch until the lane pin's arrival plus the lane's own
-  tree (249 ps, the longest clock tree path of its SS view) meets the mean of
-  the top's core_clk flops.
+- Buffers on each lane branch until the lane pin's arrival plus the lane's
+  internal tree (249 ps, the longest clock tree path of its SS view) meets the
+  mean of the top's core_clk flops.
 
 With its timing repair, the whole stage ended at -20.6 ps setup (-91.6 ps
 before) with 9,471 hold buffers (11,516 before). Most of them are on the scan

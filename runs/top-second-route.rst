@@ -46,9 +46,9 @@ worked:
   report read -173.6 ps of setup there. The round now sets the dont-use list,
   estimates new nets from placement, and reads the SDC again after the SPEF.
 
-The third round found 60 slew misses on 45 nets and 48 hold endpoints, resized
-15 cells, added 15 buffers and 7 hold buffers, and rerouted 184 nets in five
-router passes to 0 violations.
+The third attempt found 60 slew misses on 45 nets and 48 hold endpoints,
+resized 15 cells, added 15 buffers and 7 hold buffers, and rerouted 184 nets in
+five router passes to 0 violations.
 
 .. list-table::
    :header-rows: 1
@@ -81,15 +81,25 @@ The final report's hold miss is on the header inputs at FF
 the mean. The ECO round, which reads the SDC after the SPEF, saw +10.8 ps on
 the same paths; the final report reads the SDC before the SPEF.
 
+A later reading of this run found a second cause and gives a different ECO
+figure (design review, Findings after the second top route, F1). The ECO
+round extracted the database before its rerouting, and the rerouting removed
+14 fF of coupling from the input's net. On that reading the ECO round saw a
+hold slack of +42.6 ps on ``hdr_data[6]``, against the -9.3 ps of the sign-off
+run below. The ECO stage of commit 199a1e6 also puts the hold that a header
+input lost to rerouting at about 50 ps, which agrees with +42.6 ps rather than
+with +10.8 ps. That commit runs a second ECO round when rerouting leaves a
+miss, and has the final report read the SDC after the SPEF.
+
 Whole sign-off run
 ------------------
 
 ``signoff run signoff/pcl_top.toml`` on this database (flow as at commit
-364e6e4, not recorded in runs/signoff.csv) ended in SIGNOFF FAIL. Its
-failures under ``routing``, ``ir``, ``drc``, ``lvs`` and ``clocks`` are only
-that those checks now pass while ``signoff/pending`` still listed them; the
-rows have been removed. ``record`` failed because setup moved from the
-recorded -11.2 ps to +31.3 ps.
+364e6e4, not recorded in runs/signoff.csv) ended in SIGNOFF FAIL.
+``routing``, ``ir``, ``drc``, ``lvs`` and ``clocks`` failed only because they
+now pass while ``signoff/pending`` still listed them as misses. Those rows
+have been removed. ``record`` failed because setup moved from the recorded
+value of -11.2 ps to +31.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +135,9 @@ recorded -11.2 ps to +31.3 ps.
 The slew misses are the clamps' ``test_mode`` inputs. ``test_mode_input``
 stands at the pin, but the buffers that placement's repair put on its net are
 gone in the final database, so one BUFx2 drives nine loads across the strip.
-The cause was not found before this record landed.
+The net is constant in every mode, so timing repair leaves it alone.
+Placement now builds a buffer tree for it (design review, Findings after the
+second top route, F2).
 
 The own scan shift, reset, isolation and MBIST simulations pass on this
 database's netlists (``make netsim``), and flat timing of the top with the

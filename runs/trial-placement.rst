@@ -1,9 +1,10 @@
 Trial placement of both levels
 ==============================
 
-The first full-size netlists of both levels, K = 5, taken through synthesis,
-the scan flop swap, floorplan, macro and pin placement, taps, power grid,
-global and detailed placement (``make lane-place top-place``, four threads).
+The first full-size netlists of both levels (K = 5) were taken through
+synthesis, the scan flop swap, floorplan, macro and pin placement, taps, power
+grid, and global and detailed placement (``make lane-place top-place``, four
+threads).
 Timing is at SS with the scan flops, clock gates, 5% OCV (10% on the SRAMs)
 and the uncertainties in, with ideal clocks and wires estimated from
 placement.

@@ -63,7 +63,7 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each top chain changes from core_clk to pclk flops through a lock-up latch open while core_clk is low"
+reason = "each top chain changes clock twice, core_clk to pclk and back to its last flop, through a lock-up latch open while the launching clock is low"
 
 # UNREAD INPUTS
 [[allow]]
