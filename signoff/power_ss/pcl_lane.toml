@@ -1,0 +1,4 @@
+include = "signoff/pcl_lane.toml"
+
+[power]
+corner = "SS"

@@ -1,0 +1,4 @@
+include = "signoff/pcl_top.toml"
+
+[power]
+corner = "SS"
