@@ -87,7 +87,8 @@ a 10% derate. Every other cell and net is derated by 5%, early and late.
 
 ``write_timing_model`` sets the SDC's derates aside, so the checks that it
 writes for the inputs leave out the 5% OCV on the data path and on both clock
-paths (up to 75 ps at SS on the top's 570 ps tree). The SDC also launches
+paths. That is up to 75 ps at SS, where the mean clock arrival over every
+register of the block, the lanes included, is about 570 ps. The SDC also launches
 inputs from a reference register, the one nearest the mean arrival, at its
 latest arrival for setup and its earliest for hold. That register sits about
 10 ps either side of the mean at SS. Each input's setup and hold check in the

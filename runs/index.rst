@@ -143,6 +143,28 @@ placed instances without taps and fillers.
      - 0
      - 32,057
      - :doc:`closure-first`
+   * - second closing attempt
+     - pcl_lane
+     - 8c8501f
+     - whole sign-off run (recorded), PASS; also PASS under ``--release``
+     - +27.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 31,246
+     - :doc:`closure-second`
+   * - second closing attempt
+     - pcl_top
+     - 8c8501f
+     - ECO round 1, stopped by the router (DRT-1231)
+     - -3.6 (global route)
+     - not counted
+     - +19.6 (global route)
+     - 0
+     - 0 (detailed route)
+     - not counted
+     - :doc:`closure-second`
 
 Bench and sign-off runs that decided something:
 
@@ -158,3 +180,6 @@ Bench and sign-off runs that decided something:
 - :doc:`closure-first`: the first attempt at the clean-checkout closing run,
   which found the unconnected clamp-control buffers, the unrepaired slew on
   the routed top and the unknown ``scan_out`` after reset.
+- :doc:`closure-second`: the second attempt, in which the lane passed sign-off
+  with and without ``--release`` and the top's ECO router stopped on a pin
+  without access point.
