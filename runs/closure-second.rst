@@ -75,6 +75,17 @@ therefore not the clean-checkout run that the closure needs: the build began
 at 8c8501f and continued at f165e0e, which differ in the top's ECO script
 and in documents only.
 
+In the rerun the first round's router stopped again on the same pin, and the
+retry took over::
+
+   eco: u_slot_table/g_row\[26\].info\[10\]$_DFF_P_/SI has no access point, attempt 1: the nets of u_slot_table/g_row\[26\].info\[10\]$_DFF_P_ are routed again
+
+The router then started again from its first pass. Whether that attempt
+completes was not known when this record was written. If the pin fails again
+with its own nets unrouted, the cause lies in the resized neighbours' pins or
+placement, and the retry should take the wires off the nets of the cells
+around it as well.
+
 What was not checked
 --------------------
 
