@@ -15,6 +15,7 @@ set sram_master fakeram_256x64
 set signal_layer_max M6
 set clock_layer_max M6
 set pin_table flow/pins/pcl_lane.pins
+set grt_slew_margin 0                ;# percent under the slew limit at global route
 
 # PLACEMENT
 set place_density 0.62

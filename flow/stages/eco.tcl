@@ -178,16 +178,21 @@ proc upsize_slew_drivers {} {
 }
 
 # Hold keeps a margin, because hold inside a lane reads a few ps worse in flat timing than alone.
+# A round at the top costs a router pass of 30 to 50 minutes, so there the first round runs only
+# below the floor. The top's lane pins keep their margin from global route, and its other paths read
+# the same in flat timing.
 set hold_margin 10
 set setup_margin 5
 set hold_floor 4
+set first_round_hold [expr {[llength $hardened_blocks] ? $hold_floor : $hold_margin}]
 foreach round {1 2 3} {
   read_extracted [extract_copy round$round]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew_misses [llength [slew_violators]]
   puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps, %d slew misses" $round $setup_slack $hold_slack $slew_misses]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= $hold_floor && !$slew_misses} break
+  set hold_needed [expr {$round == 1 ? $first_round_hold : $hold_floor}]
+  if {$setup_slack >= 0 && $hold_slack >= $hold_needed && !$slew_misses} break
 
   set masters [dict create]
   foreach inst [$block getInsts] {

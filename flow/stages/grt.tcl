@@ -25,8 +25,22 @@ check_antennas
 
 # TIMING AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $grt_slew_margin
+if {[llength $hardened_blocks]} {
+  # Global route reads the top's clock nets at about twice their extracted capacitance
+  # (clkbuf_1_1_0_core_clk_root: 24.0 fF against 12.9), more so on the deep branches behind the
+  # dispatch gates than on the lane clock trunk. A dispatch register then clocks up to 30 ps later
+  # against a lane's clock pin than after extraction, and the hold margin at the lane inputs is lost
+  # (u_lane1/in_key[70]: +30.1 ps here, +0.2 ps extracted). The lane pins are repaired here with 30 ps
+  # more hold uncertainty than the constraints' 8 ps, for this stage only.
+  set_clock_uncertainty -hold 38 [get_pins u_lane*/core_clk]
+}
 repair_timing -setup -hold -hold_margin 20
+isolation_buffers_behind_clamps
+
+# Repair after the first pass left slew misses on the broadcast nets to the lanes (place2745 on
+# tbl_wdata[34]: 351 ps), so slew is repaired again after it.
+repair_design -slew_margin $grt_slew_margin
 isolation_buffers_behind_clamps
 detailed_placement
 check_placement -verbose

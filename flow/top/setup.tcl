@@ -30,6 +30,11 @@ set signal_layer_max M7
 set clock_layer_max M7
 set pin_table flow/pins/pcl_top.pins
 
+# Extraction reads the broadcast nets to the lanes and the long header port nets up to 1.8 times
+# slower than global route does (input80/A on hdr_data[12]: 245 ps there, 438 ps extracted), so
+# repair there aims 30% under the slew limit.
+set grt_slew_margin 30
+
 # PLACEMENT
 set place_density 0.60
 

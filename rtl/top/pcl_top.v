@@ -434,8 +434,8 @@ module pcl_top (
   );
 
   // LANES
-  // Scan chain k runs through lanes 0 to 3 in turn. The top's own chains
-  // are stitched in front of them after placement.
+  // Scan chain k runs through lanes 0 to 3 in turn. The top's own segment
+  // is stitched behind them after placement.
   pcl_lane u_lane0 (
     .core_clk       (core_clk),
     .lane_rst_n     (lane_rst_n[0]),
