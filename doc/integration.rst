@@ -435,11 +435,10 @@ stitch stage of each level writes the order of every chain to
 ``scan_chains.txt`` beside its databases. That file is not in the hand-off
 set.
 
-At the first closing attempt (ce4fd41), before the tail was added, each chain
-held 521 or 522 flops in each lane and 599 to 602 in the top, about 32 of them
-pclk flops, 2,683 to 2,688 flops in all, with one lock-up latch. The tail flop
-is taken from the top's core_clk flops, so the tail adds the second lock-up
-latch to each chain but no flop to the block.
+In the third closing attempt (d5d3728) each chain holds 521 or 522 flops in
+each lane and 599 to 602 in the top, 2,683 to 2,688 flops in all, and two
+lock-up latches. The tail flop is one of the top's own core_clk flops, so the
+tail adds a latch to each chain but no flop to the block.
 
 Shift:
 

@@ -525,9 +525,8 @@ means that the command is not executed in that mode. At the lane, func_iso
 reads the func constraints.
 
 The figures come from ``make exception-endpoints`` on the final databases of
-the first closing attempt (the lane built at 413db36, the top at ce4fd41),
-read with their SPEF at the slow corner. The same target prints these rows again from a
-later run.
+the third closing attempt (d5d3728), read with their SPEF at the slow corner.
+The same target prints these rows again from a later run.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +578,7 @@ later run.
      - Scan shift: test mode is held for the whole test, which also opens the clamps.
      - --
      - --
-     - 72
+     - 71
      - --
    * - ``set_case_analysis 0 [get_ports scan_en]`` (pcl_top.sdc:38)
      - Functional and MBIST modes: scan shift is off.
@@ -631,10 +630,10 @@ later run.
      - 1
    * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:137)
      - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives. In shift both clocks come from the tester at the same period and the chains cross between them through lock-up latches, so there the two are timed as related clocks, hold included.
-     - 90
-     - 90
+     - 98
+     - 98
      - --
-     - 90
+     - 98
    * - ``set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:138)
      - Every path between core_clk and pclk is a two-flop synchroniser or held data qualified by one. Each is bounded by the core period, so that held data settles before its qualifier arrives. In shift both clocks come from the tester at the same period and the chains cross between them through lock-up latches, so there the two are timed as related clocks, hold included.
      - 107
@@ -643,10 +642,10 @@ later run.
      - 107
    * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]`` (pcl_top.sdc:140)
      - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
-     - 90
-     - 90
+     - 98
+     - 98
      - --
-     - 90
+     - 98
    * - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]`` (pcl_top.sdc:142)
      - The clocks are asynchronous, so hold between them has no meaning; the bound above stays.
      - 107

@@ -80,16 +80,66 @@ retry took over::
 
    eco: u_slot_table/g_row\[26\].info\[10\]$_DFF_P_/SI has no access point, attempt 1: the nets of u_slot_table/g_row\[26\].info\[10\]$_DFF_P_ are routed again
 
-The router then started again from its first pass. Whether that attempt
-completes was not known when this record was written. If the pin fails again
-with its own nets unrouted, the cause lies in the resized neighbours' pins or
-placement, and the retry should take the wires off the nets of the cells
-around it as well.
+The router then started again from its first pass, this time from 4,650
+violations at 90% of that pass (1,940 at its end the first time). The session
+ended twelve minutes into that pass, which ended the run, so the attempt has
+no result for the top past its first ECO round.
+
+Cause of the ECO round
+----------------------
+
+The round had 91 hold endpoints under the 10 ps margin and 57 slew misses to
+mend, on a database that global route had left at +19.6 ps of hold and no slew
+miss. Both come from global route's estimates, read here against the round's
+extraction (``u_lane1/in_key[70]``, fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - global route
+     - extracted
+   * - launch clock at ``u_dispatch/g_lane[1].key_q[70]``
+     - 355.5 ps
+     - 294.2 ps
+   * - capture clock at ``u_lane1/core_clk``
+     - 282.0 ps
+     - 248.4 ps
+   * - hold slack at ``u_lane1/in_key[70]``
+     - +30.1 ps
+     - +0.2 ps
+   * - load of ``clkbuf_1_1_0_core_clk_root``
+     - 24.0 fF
+     - 12.9 fF
+   * - slew at ``input80/A`` (``hdr_data[12]``)
+     - 245 ps
+     - 438 ps
+   * - slew at ``place2745/Y`` (``tbl_wdata[34]`` to the lanes)
+     - 351 ps
+     - 438 ps
+
+Global route reads the top's clock nets at about twice their extracted
+capacitance. The dispatch registers sit deeper in the tree than the lane
+clock pins, so their clock gains more from extraction, and the hold at the
+lane inputs shrinks by about 30 ps. Of the 91 endpoints under 10 ps, 82 are
+``in_key`` pins of lanes 1 and 3. The slew misses are on long port nets from
+the west edge to input buffers placed 150 um away, and on the table loader's
+broadcast to the lanes. ``place2745`` was over the limit even at global route,
+because its repair ran before the hold buffers loaded the net.
+
+The fix (d5d3728) repairs the lane pins at global route with 30 ps more hold
+uncertainty, aims slew repair there 30% under the limit and runs it again
+after hold repair, and lets the top's first ECO round pass when setup and slew
+are met and hold is at least 4 ps. On this attempt's clock-stage database the
+new global route stage added 570 hold buffers (132 before) and 144 slew
+buffers, put a buffer at each of those header ports, and ended with no
+overflow. The router retry now takes the wires off every net within 1.5 um
+of the failing cell, widening by 1.5 um an attempt, and off every signal net
+at the fourth.
 
 What was not checked
 --------------------
 
-- At the time of writing the top's ECO, final stage, GDS and sign-off, and
-  every project check of this run had not finished. Their results belong to
-  the next record.
+- The top's ECO, final stage, GDS and sign-off, and every project check of
+  this attempt did not run to an end.
 - The top's power at SS has not run.

@@ -166,6 +166,29 @@ placed instances without taps and fillers.
      - not counted
      - :doc:`closure-second`
 
+   * - third closing attempt
+     - pcl_lane
+     - d5d3728
+     - whole sign-off run (recorded), PASS; also PASS under ``--release``
+     - +27.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 31,246
+     - :doc:`closure-third`
+   * - third closing attempt
+     - pcl_top
+     - d5d3728
+     - whole sign-off run (recorded), PASS; project check of the top's views FAIL
+     - +34.9 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 857 (ECO router, spacing rule of the clock nets only; sign-off DRC PASS)
+     - 31,689
+     - :doc:`closure-third`
+
 Bench and sign-off runs that decided something:
 
 - :doc:`throughput-after-stall`: the stalls run read 2.005 cycles a header
@@ -183,3 +206,6 @@ Bench and sign-off runs that decided something:
 - :doc:`closure-second`: the second attempt, in which the lane passed sign-off
   with and without ``--release`` and the top's ECO router stopped on a pin
   without access point.
+- :doc:`closure-third`: the third attempt, in which both levels passed
+  sign-off from one clean checkout and the top's views missed their
+  comparison with flat timing.

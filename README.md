@@ -9,19 +9,19 @@ TCP-flag and connection-state conditions, and every surviving rule leaves on a
 lane partitions (`pcl_lane`) under one top level (`pcl_top`), with 34 SRAM
 macros. Lanes 2-3 sit on the switched rail VDD_SW.
 
-![pcl_top routed (GDS of the first closing attempt, ce4fd41): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
+![pcl_top routed (GDS of the third closing attempt, d5d3728): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
 ## Status
 
-The block is not signed off. `pcl_lane` gives SIGNOFF PASS, also under
-`--release`, from a clean checkout of `8c8501f` with an empty build folder
-(run record *Closing run, second attempt*). In that run the top's first ECO
-round stopped in the router (DRT-1231) after the slew fix had upsized 29
-drivers. The router now retries (`f165e0e`), and the run goes on from the top's
-ECO in the same build folder, so it is no longer a run from one clean
-checkout. The top's figures below are still those of the first closing attempt
-(`ce4fd41`, run record *Closing run, first attempt*), where the top failed
-sign-off on slew alone. The RTL is frozen at `a69b075`.
+One `make signoff THREADS=8 RECORD=--record` from a clean checkout of
+`d5d3728`, with an empty build folder, gives SIGNOFF PASS at `pcl_lane` and at
+`pcl_top` (run record *Closing run, third attempt*). Flat timing, IR of both
+levels, the scan shift, reset, isolation and MBIST simulations and the other
+project checks pass on its netlists, except one: the top's Liberty views are
+optimistic against flat timing by up to 19.1 ps at SS setup on three input
+groups, where the check allows 10 ps. That miss stands in `signoff/pending`,
+so the block is not yet closed by one passing run. The figures below come from
+that run unless the run column says otherwise. The RTL is frozen at `a69b075`.
 
 ## Targets and measured results
 
@@ -31,31 +31,31 @@ abstract, typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | 8c8501f |
-| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | 8c8501f |
-| setup, `pcl_lane` | slack >= 0 | +27.9 ps | 8c8501f |
-| hold, `pcl_lane` | slack >= 0 | +10.4 ps | 8c8501f |
-| setup, `pcl_top` | slack >= 0 | +12.1 ps | ce4fd41 |
-| hold, `pcl_top` | slack >= 0 | +5.7 ps | ce4fd41 |
-| slew, `pcl_top` | Liberty's 0.32 ns | 0.364 ns on 25 pins; the ECO's upsizing left 0 misses on the extracted view at 8c8501f, not yet signed off | ce4fd41 |
-| flat timing, top with four lane netlists | slack >= 0 | +19.4 ps setup, +4.8 ps hold | ce4fd41 |
-| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | ce4fd41 |
-| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | ce4fd41 |
-| channels between lanes | at most 10 um, no cells | 8.64 um | ce4fd41 |
-| SLVT share | at most 28% of instances | 0% | ce4fd41 |
-| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | 8c8501f |
-| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | ce4fd41 |
-| lane instances | estimate 26,000 | 24,206 at synthesis with scan | 8c8501f |
-| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | 8c8501f |
-| power on the workload, block | none | 128.2 mW at TT (estimate); SS not run | ce4fd41 |
-| isolation, lanes 2-3 at X | no unknown past a clamp | every clamp output known; `scan_out` was unknown after reset, fixed in stitching (`1e5b65b`) and passing on that placement, not yet on a final netlist | ce4fd41 |
-| UPF against the netlist | clamps straight at the switched lanes' outputs | 23 buffers before the clamps at ce4fd41; moved behind the clamps since `4f2ec74` (20 moved at 8c8501f) | ce4fd41 |
-| top views against flat timing | at most 10 ps optimistic | 9.3 ps on the views of `da09b98` written from the ce4fd41 databases | ce4fd41 |
-| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | ce4fd41 |
-| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | ce4fd41 |
-| no unknown control output after reset | four-state netlist run | pass at both levels | ce4fd41 |
-| mutants, lane | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | 8c8501f |
-| coverage, lane | 90% of lines and branches | 100%, 100% | 8c8501f |
+| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | d5d3728 |
+| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | d5d3728 |
+| setup, `pcl_lane` | slack >= 0 | +27.9 ps | d5d3728 |
+| hold, `pcl_lane` | slack >= 0 | +10.4 ps | d5d3728 |
+| setup, `pcl_top` | slack >= 0 | +34.9 ps | d5d3728 |
+| hold, `pcl_top` | slack >= 0 | +9.4 ps | d5d3728 |
+| slew, `pcl_top` | Liberty's 0.32 ns | no miss (sign-off's electrical check) | d5d3728 |
+| flat timing, top with four lane netlists | slack >= 0 | +30.8 ps setup, +5.4 ps hold | d5d3728 |
+| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | d5d3728 |
+| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | d5d3728 |
+| channels between lanes | at most 10 um, no cells | 8.64 um | d5d3728 |
+| SLVT share | at most 28% of instances | 0% | d5d3728 |
+| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | d5d3728 |
+| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | d5d3728 |
+| lane instances | estimate 26,000 | 24,206 at synthesis with scan | d5d3728 |
+| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | d5d3728 |
+| power on the workload, block | none | 127.2 mW at TT (estimate); SS running at the time of writing | d5d3728 |
+| isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | d5d3728 |
+| UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | d5d3728 |
+| top views against flat timing | at most 10 ps optimistic | **miss:** 19.1 ps (header inputs, SS setup); 9.3 ps on the first attempt's databases | d5d3728 |
+| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | d5d3728 |
+| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | d5d3728 |
+| no unknown control output after reset | four-state netlist run | pass at both levels | d5d3728 |
+| mutants, lane | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | d5d3728 |
+| coverage, lane | 90% of lines and branches | 100%, 100% | d5d3728 |
 
 ## What is closed and what is open
 
@@ -64,22 +64,22 @@ Closed:
   (`doc/`), the reference model, the RTL of both levels and the testbench.
 - Constraints for all four modes, the UPF, bump map and pin-order tables, and
   the Tcl flow from synthesis to GDS at both levels, ECO rounds included.
-- `pcl_lane`: SIGNOFF PASS in every mode, and under `--release`, with its
-  abstract and Liberty for SS, TT and FF.
-- Project checks, each seen to fail on a deliberately broken input: scan
-  chain tracing, scan shift, reset, isolation and MBIST simulations, flat
-  timing, SLVT share, IR of both levels together, floorplan figures, clock
-  tree, exception endpoints, UPF check and the top's views.
-- The top's abstract and Liberty, `make handoff` with a generated manifest,
-  and the power check at SS (`signoff/power_ss/`).
+- SIGNOFF PASS at `pcl_lane` and `pcl_top` in every mode from one clean
+  checkout (`d5d3728`), and at `pcl_lane` also under `--release`.
+- Project checks on that run's netlists, each seen to fail on a deliberately
+  broken input: flat timing, IR of both levels together, scan chain tracing,
+  scan shift, reset, isolation and MBIST simulations, SLVT share, floorplan
+  figures, clock tree, exception endpoints and the UPF check.
+- The lane's abstract and Liberty, the top's abstract and Liberty, `make
+  handoff` with a generated manifest, and the power check at SS
+  (`signoff/power_ss/`).
 
 Open:
-- No clean-checkout `make signoff` has given SIGNOFF PASS at the top. The
-  fixes for the first attempt's misses (slew, chain ends, clamp boundary, top
-  views) are committed and were each shown on copies of that run's
-  databases, but none has been through a whole run yet.
-- Release 1.0 (`signoff run --release` at both levels and `make handoff`
-  from the release run) is not done, and the block's power at SS has not run.
+- The top's views miss their comparison with flat timing by up to 9.1 ps
+  (`signoff/pending`, row `top_views`), so no run has yet passed every check.
+- Release 1.0: the top's `--release` run, `make handoff` from the release runs
+  and the release note are not done. The block's power at SS was running at
+  the time of writing.
 
 ## Using it
 
