@@ -185,5 +185,16 @@ What failed or was not checked
   them.
 - Flat hold at the top is +5.4 ps against +9.4 ps at sign-off with the lane's
   views, at ``func`` FF.
-- The top's power at SS and its ``--release`` run were started after this
-  run, on its databases, and had not finished when this record was written.
+- The block's power at SS (``signoff/power_ss/pcl_top.toml``, ``--only
+  power``) ran after this run on its databases: 126.1 mW, against 127.2 mW at
+  TT (estimates). The top's ``--release`` run followed it on the same
+  databases (8 jobs, output in ``build/signoff/release/pcl_top``)::
+
+     PASS  gatesim      22 of 22 items passed, 288 s
+     PASS  mutants      2 of 2 items passed, 432 s
+     PASS  lvs          7 of 7 items passed, 2337 s
+     PASS  routing      6 of 6 items passed, 3607 s
+     SIGNOFF PASS pcl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  ``make handoff`` was not run from the release runs, and no release note is
+  written, because ``top_views`` still fails.

@@ -47,7 +47,7 @@ abstract, typical-only models and are estimates.
 | static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | d5d3728 |
 | lane instances | estimate 26,000 | 24,206 at synthesis with scan | d5d3728 |
 | power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | d5d3728 |
-| power on the workload, block | none | 127.2 mW at TT (estimate); SS running at the time of writing | d5d3728 |
+| power on the workload, block | none | 127.2 mW at TT, 126.1 mW at SS (estimates) | d5d3728 |
 | isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | d5d3728 |
 | UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | d5d3728 |
 | top views against flat timing | at most 10 ps optimistic | **miss:** 19.1 ps (header inputs, SS setup); 9.3 ps on the first attempt's databases | d5d3728 |
@@ -65,7 +65,8 @@ Closed:
 - Constraints for all four modes, the UPF, bump map and pin-order tables, and
   the Tcl flow from synthesis to GDS at both levels, ECO rounds included.
 - SIGNOFF PASS at `pcl_lane` and `pcl_top` in every mode from one clean
-  checkout (`d5d3728`), and at `pcl_lane` also under `--release`.
+  checkout (`d5d3728`), and at both levels also under `--release` on that
+  run's databases.
 - Project checks on that run's netlists, each seen to fail on a deliberately
   broken input: flat timing, IR of both levels together, scan chain tracing,
   scan shift, reset, isolation and MBIST simulations, SLVT share, floorplan
@@ -77,9 +78,8 @@ Closed:
 Open:
 - The top's views miss their comparison with flat timing by up to 9.1 ps
   (`signoff/pending`, row `top_views`), so no run has yet passed every check.
-- Release 1.0: the top's `--release` run, `make handoff` from the release runs
-  and the release note are not done. The block's power at SS was running at
-  the time of writing.
+- Release 1.0: `make handoff` from the release runs and the release note wait
+  for `top_views`.
 
 ## Using it
 
