@@ -111,9 +111,11 @@ $(TOP_OUT)/views/pcl_top.lef: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.
 	@echo "top: abstract"
 	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=lef $(OPENROAD) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/abstract_lef.log; exit 1; }
-$(TOP_OUT)/views/pcl_top_%.lib: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl $(top_FILES) $(TOP_OUT)/final.odb $(LANE_OUT)/final.odb)
-	@mkdir -p $(TOP_OUT)/logs
+$(TOP_OUT)/views/pcl_top_%.lib: $(call hashed,$(TOP_OUT),flow/stages/top_abstract.tcl flow/stages/top_input_slews.tcl $(top_FILES) $(TOP_OUT)/final.odb $(LANE_OUT)/final.odb)
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/abstract
 	@echo "top: timing view $*"
+	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=$* sta -no_init -exit -threads $(THREADS) flow/stages/top_input_slews.tcl > $(TOP_OUT)/logs/input_slews_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(TOP_OUT)/logs/input_slews_$*.log | tail -20; exit 1; }
 	@OUT=$(TOP_OUT) LANE_OUT=$(LANE_OUT) VIEW=$* sta -no_init -exit -threads $(THREADS) flow/stages/top_abstract.tcl > $(TOP_OUT)/logs/abstract_$*.log 2>&1 \
 	  || { grep -v STA-1212 $(TOP_OUT)/logs/abstract_$*.log | tail -20; exit 1; }
 top-abstract: $(TOP_VIEWS)

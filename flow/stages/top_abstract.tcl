@@ -262,14 +262,42 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 set ::sdc_for_views 1
 set ::clock_tree_built 1
 
-# The top's SDC sets a driving cell on every input whatever ::sdc_for_views says, and
-# write_timing_model would add that buffer to every input arc. The command is skipped while the
-# SDC is read.
+# DRIVERS
+# The clock ports keep the SDC's driving cell, so that the clocks arrive as sign-off times them and
+# the SDC takes the same reference register. write_timing_model would add a data input's driving
+# cell to that input's checks, and the chip's own driver is added again where the view is used.
+# The data inputs are therefore characterized without it, at the slews that it gives at each port
+# (measured by top_input_slews.tcl). Written at zero slew and without the clock ports' driver,
+# the view of the header inputs was 19 ps optimistic at SS.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} {
+  set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+  set ports [lmap port [lindex $args end] {expr {[get_name $port] in $clock_ports ? $port : [continue]}}]
+  if {[llength $ports]} { sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports }
+}
 read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+
+set handle [open $out/abstract/input_slews_$view.txt]
+set rows [split [string trim [read $handle]] "\n"]
+close $handle
+set characterized 0
+foreach row $rows {
+  lassign $row name max_rise max_fall min_rise min_fall
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} { error "top_abstract: the slew file names $name, which is no single port" }
+  set_input_transition -rise -max $max_rise $port
+  set_input_transition -fall -max $max_fall $port
+  set_input_transition -rise -min $min_rise $port
+  set_input_transition -fall -min $min_fall $port
+  incr characterized
+}
+if {$characterized != [llength [all_inputs]] - [llength [all_clocks]]} {
+  error "top_abstract: $characterized input slews for [llength [all_inputs]] inputs and [llength [all_clocks]] clocks"
+}
+puts "top_abstract: $characterized data inputs characterized at their driven slews"
+
 # The lane SRAMs have only a typical view and take the lane SDC's 10% derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
@@ -313,7 +341,7 @@ write_timing_model -library_name ${design}_$view $lib
 # mean, where the SDC's budgets and the chip's own registers meet.
 #
 # The SDC realizes the mean as the register that at_mean_arrival takes as nearest to it, launching
-# inputs at its latest arrival for setup and at its earliest for hold, about 10 ps either side of
+# inputs at its latest arrival for setup and at its earliest for hold, about 14 ps either side of
 # the mean at SS. The input checks are raised by that spread as well, so the view keeps the SDC's
 # budgets.
 sta::worst_slack_cmd max
