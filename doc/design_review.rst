@@ -279,3 +279,18 @@ check for F5.
      - ``make top-views-check`` on the first closing attempt's databases
        (worst row 9.3 ps optimistic, PASS); closing run,
        ``make top-views-check``
+   * - F14
+     - On the third closing attempt's databases the top's views were 19.1 ps
+       optimistic on the header inputs at SS setup (12.5 ps on
+       ``match_ready``, 10.8 ps on the APB inputs). The view session dropped
+       the clock ports' driving cell, so ``at_mean_arrival`` took a different
+       reference register from sign-off's, and the inputs' scalar checks were
+       written at zero slew, where the SDC's driver gives up to 78 ps at a
+       header port.
+     - serious
+     - The view session keeps the clock ports' driving cell, and each data
+       input is set to the slew that the SDC's driving cell gives at that
+       port, measured on the routed top before each view.
+     - ``make top-views-check`` on the third attempt's databases with the
+       views of 46b13f1 (worst row 3.2 ps optimistic, PASS); closing run,
+       ``make top-views-check``

@@ -85,25 +85,38 @@ a 10% derate. Every other cell and net is derated by 5%, early and late.
    * - ``mbist``
      - the MBIST selects held at 1, core_clk at 1.0 GHz
 
-``write_timing_model`` sets the SDC's derates aside, so the checks that it
-writes for the inputs leave out the 5% OCV on the data path and on both clock
-paths. That is up to 75 ps at SS, where the mean clock arrival over every
-register of the block, the lanes included, is about 570 ps. The SDC also launches
-inputs from a reference register, the one nearest the mean arrival, at its
-latest arrival for setup and its earliest for hold. That register sits about
-10 ps either side of the mean at SS. Each input's setup and hold check in the
-top's views is raised by the slack that these two effects take from the
-input's worst path in flat timing at the same corner. Output arcs are delays,
+The top's views are written in sta from the flat netlists of the top and its
+lanes with both SPEFs, one corner a session. ``write_timing_model`` sets the
+SDC's derates aside, so the checks that it writes for the inputs leave out the
+5% OCV on the data path and on both clock paths. That is up to 75 ps at SS,
+where the mean clock arrival over every register of the block, the lanes
+included, is about 554 ps. The SDC also launches inputs from a reference
+register, the one nearest the mean arrival, at its latest arrival for setup
+and its earliest for hold, about 14 ps either side of the mean at SS. Each
+input's setup and hold check is raised by the slack that these two effects
+take from the input's worst path in the same session. Output arcs are delays,
 and the chip's derates cover them.
+
+The session keeps the SDC's driving cell (BUFx2) on ``core_clk`` and
+``pclk``, so the clocks arrive and the reference register is taken as
+sign-off times the block. The clock tree path of each clock pin therefore
+counts from that driver's input. The data inputs get no driving cell in the
+view, since the chip's driver is added where the view is used. Their checks
+are scalars, written at the slew that the SDC's driver gives at each port on
+the routed top (7 to 181 ps at SS, 78 ps on ``hdr_valid``). A chip driver
+that gives a slower edge at a port makes that port's check slightly larger
+than the view's.
 
 ``make top-views-check`` times the top's views under a wrapper at SS and FF
 against flat timing of the whole netlist with its SPEF, for each port group.
 The check fails on a missed budget and on a view more than 10 ps optimistic.
-On the databases of the first closing attempt (ce4fd41), with the views of
-this scheme, the views were 0.5 to 9.3 ps optimistic on eight rows
-(worst ``match_ready`` at SS setup) and up to 54.4 ps pessimistic on the
-outputs (``match_outputs`` at SS setup). Before the raise the inputs were up to
-90.2 ps optimistic.
+With the views of 46b13f1 written from the third closing attempt's databases
+(run record *Top views on the third attempt's databases*), the worst row was
+3.2 ps optimistic (``apb_outputs`` at SS hold) and the outputs up to 57.0 ps
+pessimistic (``match_outputs`` at SS setup). Part of the remaining difference
+is the driver of the wrapper, which sees the pin as a lumped load and takes
+32.5 ps at ``hdr_valid``, where flat timing with the port net's RC takes
+38.0 ps.
 
 Outline and pins
 ----------------

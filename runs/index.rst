@@ -209,3 +209,6 @@ Bench and sign-off runs that decided something:
 - :doc:`closure-third`: the third attempt, in which both levels passed
   sign-off from one clean checkout and the top's views missed their
   comparison with flat timing.
+- :doc:`top-views-third`: the top's views written again from the third
+  attempt's databases, with the clock ports driven and the data inputs at
+  their driven slews, passed their comparison with flat timing.

@@ -17,11 +17,14 @@ One `make signoff THREADS=8 RECORD=--record` from a clean checkout of
 `d5d3728`, with an empty build folder, gives SIGNOFF PASS at `pcl_lane` and at
 `pcl_top` (run record *Closing run, third attempt*). Flat timing, IR of both
 levels, the scan shift, reset, isolation and MBIST simulations and the other
-project checks pass on its netlists, except one: the top's Liberty views are
-optimistic against flat timing by up to 19.1 ps at SS setup on three input
-groups, where the check allows 10 ps. That miss stands in `signoff/pending`,
-so the block is not yet closed by one passing run. The figures below come from
-that run unless the run column says otherwise. The RTL is frozen at `a69b075`.
+project checks pass on its netlists, except one: the top's Liberty views were
+optimistic against flat timing by up to 19.1 ps at SS setup, where the check
+allows 10 ps. The view script is fixed in `46b13f1`, and its views of the same
+databases pass that check with at most 3.2 ps (run record *Top views on the
+third attempt's databases*). Until a clean-checkout run of the fix passes
+every check, the row stays in `signoff/pending` and the block is not closed.
+The figures below come from the run that the last column names. The RTL is
+frozen at `a69b075`.
 
 ## Targets and measured results
 
@@ -50,7 +53,7 @@ abstract, typical-only models and are estimates.
 | power on the workload, block | none | 127.2 mW at TT, 126.1 mW at SS (estimates) | d5d3728 |
 | isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | d5d3728 |
 | UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | d5d3728 |
-| top views against flat timing | at most 10 ps optimistic | **miss:** 19.1 ps (header inputs, SS setup); 9.3 ps on the first attempt's databases | d5d3728 |
+| top views against flat timing | at most 10 ps optimistic | 3.2 ps (APB outputs, SS hold), views of `46b13f1` written from the databases of `d5d3728`; 19.1 ps with the views of `d5d3728` | 46b13f1 |
 | MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | d5d3728 |
 | scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | d5d3728 |
 | no unknown control output after reset | four-state netlist run | pass at both levels | d5d3728 |
@@ -76,10 +79,11 @@ Closed:
   (`signoff/power_ss/`).
 
 Open:
-- The top's views miss their comparison with flat timing by up to 9.1 ps
-  (`signoff/pending`, row `top_views`), so no run has yet passed every check.
-- Release 1.0: `make handoff` from the release runs and the release note wait
-  for `top_views`.
+- No clean-checkout run has yet passed every check: the fix of the top's
+  views (`46b13f1`) has passed its comparison only on the third attempt's
+  databases (`signoff/pending`, row `top_views`).
+- Release 1.0: the release run from a clean checkout of `46b13f1`, `make
+  handoff` from it and the release note.
 
 ## Using it
 
