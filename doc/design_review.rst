@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second reading of the
-plan against the requirements added cases S1 to S5. Each fault below was fixed
-in the plan before the RTL was written, and the last column names the bench
-run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
+The specification was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the specification. They worked
+concrete cases through it and reported the faults that they could show. A
+second reading of the specification against the requirements added cases S1 to
+S5. Each fault below was fixed in the specification before the RTL was written.
+The last column names the testbench run (``+test=NAME`` of ``pcl_tb``) or flow
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,9 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
        because the rule check took one candidate a cycle.
      - serious
      - An empty intersection is a ``res_empty`` strobe that frees its slot
-       without arbitration, and a header with no survivor sends no word. Bank
-       ``id[0]``, one arbiter for each bank, both banks read every cycle.
+       without arbitration, and a header with no survivor sends no word. The
+       bank is selected by ``id[0]``, each bank has an arbiter, and both banks
+       are read every cycle.
      - ``workload`` (``cycles_per_header`` at most 2.0, with empty
        intersections and dropped candidates)
    * - R2
@@ -69,8 +71,8 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - At 80 x 230 um the lane is 50.1% used, not 52%, and a 360 x 425 um top
        is 52.1%, not 54%.
      - minor
-     - First outlines 80 x 222 um and 360 x 411 um, both reset from the first
-       synthesis by the same formula.
+     - The first outlines are 80 x 222 um and 360 x 411 um, and both are reset
+       from the first synthesis by the same formula.
      - floorplan check in CI
    * - R7
      - M7 is vertical in ASAP7, so it cannot carry the top's east-west buses
@@ -97,8 +99,8 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
      - serious
      - Each lane's candidates are queued for each bank separately, four deep,
        and lane order is restored before the survivor hold. The single result
-       register of the plan was not built, so the failing pattern was not
-       reproduced here.
+       register of the reviewed specification was not built, and the failing
+       pattern was therefore not reproduced.
      - ``stalls`` (rate measured again after a long stall)
    * - S3
      - The top's chains pass between pclk and core_clk flops. In shift the
@@ -110,8 +112,8 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
        ways.
      - ``make scan-shift-sim`` (core_clk 300 ps early and late), and
        ``make scan-shift-sim-fails``, whose lock-up latch held open loses a
-       bit at 300 ps; the chain check of ``check_floorplan`` requires a latch
-       at every change of clock
+       bit at 300 ps. The chain check of ``check_floorplan`` requires a latch
+       at every change of clock.
    * - S4
      - Top MBIST is started while candidates still wait in the top's result
        path, or with a lane enabled, and those candidates are checked against
@@ -123,7 +125,7 @@ run (``+test=NAME`` of ``pcl_tb``) or flow run that covers it.
        top's MBIST runs.
      - ``refused``, ``mbist`` (enable and rule access under top MBIST)
    * - S5
-     - An MBIST start on an isolated lane is accepted, never ends, and blocks
+     - An MBIST start on an isolated lane is accepted, does not end, and blocks
        the later reload. Resetting or isolating a lane during its MBIST loses
        its result.
      - serious
@@ -159,7 +161,7 @@ check for F5.
        SDC before the SPEF (run record *Top, second route*, ECO round).
      - serious
      - The ECO stage repairs in rounds. Each round extracts the current
-       routed database in a session of its own and reads the SDC after the
+       routed database in a separate session and reads the SDC after the
        SPEF, as sign-off does. A second round runs when the first one's
        rerouting left a miss. The final report reads the SDC after the SPEF.
      - closing run, hold at FF and SS in every mode at both levels
@@ -177,8 +179,8 @@ check for F5.
        that the RTL ties to the port, so equivalence and the RTL check see
        eight lane inputs change.
      - minor
-     - Each chain runs through lanes 0 to 3 first and then through the top's
-       own flops, so only the scan ports change.
+     - Each chain runs through lanes 0 to 3 first and then through the flops
+       of the top. Only the scan ports then change.
      - closing run, equiv and rtl; ``make top-check-chains`` and
        ``make scan-shift-sim``
    * - F4
@@ -231,7 +233,7 @@ check for F5.
      - The top's second ECO round found 25 slew misses on the extracted view
        and repaired none, up to 43.6 ps over the 320 ps limit on the table
        loader's broadcast to the lanes. ``repair_design`` sizes and buffers
-       by its own wire estimates, by which these nets pass.
+       by its wire estimates, by which these nets pass.
      - serious
      - Each driver still over the limit on the extracted view takes the next
        larger cell of its family. A round also runs while slew misses remain,
@@ -257,8 +259,8 @@ check for F5.
      - ``scan_out`` is unknown after reset in the isolation simulation, in
        the top with lanes 2-3 at X, and equally in a reference copy of the top
        whose lanes 2-3 are idle. Two chains end on hold registers of the table
-       crossing, which have no reset, a consequence of putting the top's own
-       segment last (F3).
+       crossing, which have no reset. This follows from putting the top segment
+       last (F3).
      - minor
      - Each top chain ends on a core_clk flop with a synchronous reset and an
        ungated clock, behind a second lock-up latch after the pclk flops. The
@@ -283,10 +285,10 @@ check for F5.
      - On the third closing attempt's databases the top's views were 19.1 ps
        optimistic on the header inputs at SS setup (12.5 ps on
        ``match_ready``, 10.8 ps on the APB inputs). The view session dropped
-       the clock ports' driving cell, so ``at_mean_arrival`` took a different
-       reference register from sign-off's, and the inputs' scalar checks were
-       written at zero slew, where the SDC's driver gives up to 78 ps at a
-       header port.
+       the driving cell of the clock ports, and ``at_mean_arrival`` therefore
+       took a different reference register from the one that sign-off takes.
+       The scalar checks of the inputs were also written at zero slew, where
+       the SDC's driver gives up to 78 ps at a header port.
      - serious
      - The view session keeps the clock ports' driving cell, and each data
        input is set to the slew that the SDC's driving cell gives at that

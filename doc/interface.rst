@@ -58,7 +58,7 @@ Top ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - eight scan chains. Chain k runs through chain k of lanes 0 to 3, then
-       the top's own chain k, to ``scan_out[k]``.
+       through chain k of the top itself, to ``scan_out[k]``.
 
 Header word
 ~~~~~~~~~~~
@@ -269,9 +269,9 @@ match-link cycle.
 APB registers
 -------------
 
-The APB port has no wait states for the registers marked pclk. Every access to a
-register marked core, and every table access, crosses to core_clk and back,
-and completes in 4 to 8 pclk cycles once the core side is out of reset.
+The APB port has no wait states for the registers marked pclk. Accesses to
+registers marked core, and table accesses, cross to core_clk and back and
+complete in 4 to 8 pclk cycles once the core side is out of reset.
 ``apb_paddr[1:0]`` is ignored. An access to an unmapped address, or a write to a
 read-only register, completes at once with ``apb_pslverr``. A write that the
 admission rules refuse completes with ``apb_pslverr`` and changes nothing.
@@ -455,9 +455,8 @@ over both rule banks. The start sets the running bit and clears done and
 failed. At the end the running bit clears, done sets, and failed is 1 if any
 read differed. Done and failed hold until the next start of that unit or a core
 reset. A lane MBIST takes 2,561 cycles from the lane's ``bist_start`` pulse,
-and the top MBIST under 22,000.
-MBIST overwrites every word of the tables it tests, so the tables must be
-loaded again afterwards.
+and the top MBIST under 22,000. MBIST overwrites every word of the tables it
+tests, and the tables must therefore be loaded again afterwards.
 
 Resets
 ------

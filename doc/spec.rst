@@ -54,26 +54,26 @@ Top
   IDs alternate between the banks. One round-robin arbiter per bank takes one
   candidate a cycle from the four lane queues of that bank. Two candidates in
   different banks are therefore checked in the same cycle.
-- **Rule check.** Both 2048x39 banks are read every cycle, each with its own
-  pipeline of equal length. When either bank stalls (an APB access has taken it
-  for a cycle), both pipelines and both arbiters stall together. Each lane's
-  verdicts are put back in the lane's candidate order before its survivor
+- **Rule check.** Both 2048x39 banks are read every cycle, each through a
+  separate pipeline of equal length. When either bank stalls (an APB access has
+  taken it for a cycle), both pipelines and both arbiters stall together. The
+  verdicts of each lane are put back in candidate order before the survivor
   hold. The hold keeps one survivor per lane, so that it can be sent with the
   last flag once the header's last candidate has been checked. A header whose
   last candidate is checked with no survivor held sends nothing and frees its
   slot. An empty strobe frees its slot at once.
 - **Output.** Each lane's survivors wait in a four-word queue, and a
   round-robin merge feeds a four-word FIFO that drives the registered
-  ``match_*`` outputs. The per-lane queue lets a lane retire a survivor every
-  cycle, so a burst of survivors on one lane does not hold its slots (see
-  Latency and slots).
-- **APB and table loader.** The register file is in the pclk domain. Every
-  table access and every core register access crosses to core_clk by a
-  four-phase request/acknowledge handshake, and is checked on arrival against
-  the admission rules. The command, write-data and read-data hold registers of
+  ``match_*`` outputs. With a queue for each lane, a lane can retire a
+  survivor every cycle, and a burst of survivors on one lane does not hold its
+  slots (see Latency and slots).
+- **APB and table loader.** The register file is in the pclk domain. Table
+  accesses and core register accesses cross to core_clk by a four-phase
+  request/acknowledge handshake, and are checked on arrival against the
+  admission rules. The command, write-data and read-data hold registers of
   the crossing have no reset.
-- **Always-on control.** Lane enables, lane resets, isolation enables for
-  lanes 2-3, MBIST control and status, in core_clk and on VDD.
+- **Always-on control.** The lane enables, lane resets, isolation enables for
+  lanes 2-3 and the MBIST control and status are in core_clk and on VDD.
 - **Top MBIST** for both rule banks, and the **isolation clamps** on every
   output of ``u_lane2`` and ``u_lane3``.
 
@@ -82,11 +82,11 @@ Lane
 
 - **Field walkers.** Four walkers (source prefix, destination prefix, source
   port, destination port), each with a 256x64 node SRAM. A tree level is a
-  fixed loop of two cycles. The node word read from the SRAM is registered,
-  and in the next cycle a 32-bit unsigned compare of key and threshold selects
-  the child address, which drives the SRAM address pins directly. The SRAM
-  reads every cycle, so a walker interleaves two headers on alternate cycles.
-  A walk always takes sixteen cycles, whatever the leaf depth.
+  fixed loop of two cycles. The node word read from the SRAM is registered, and
+  in the next cycle a 32-bit unsigned compare of key and threshold selects the
+  child address, which drives the SRAM address pins directly. Because the SRAM
+  reads every cycle, a walker interleaves two headers on alternate cycles. A
+  walk always takes sixteen cycles, whatever the leaf depth.
 - **List fetchers.** A leaf gives a list address and length in words. The
   fetcher streams the list from its 256x64 list SRAM into a small FIFO, K
   IDs of 12 bits to a word.
@@ -99,7 +99,7 @@ Lane
 - **Output FIFO.** Serialises candidates to one a cycle, with ``res_last`` on a
   header's last. An empty intersection is reported by a one-cycle
   ``res_empty``.
-- **Context table** of eight slots, so eight headers can be in flight.
+- **Context table** of eight slots, which allows eight headers in flight.
 - **Table port** that reads or writes one SRAM word for the top's loader.
 - **Lane MBIST** for its eight SRAMs.
 
@@ -114,8 +114,8 @@ Lane details
   word adds one. A one-word or empty list takes two.
 - List FIFOs and the middle FIFOs between the merge levels hold four words
   behind a registered head. The output FIFO holds four.
-- ``in_ready`` does not look at the context table. At most one header of a
-  slot is in the lane, so eight contexts always suffice.
+- ``in_ready`` does not look at the context table. Because at most one header
+  of a slot is in the lane, eight contexts always suffice.
 - The lane MBIST drives one engine for all eight SRAMs. Its length is given
   in the Molokai-PCL interface note, MBIST.
 
@@ -145,14 +145,14 @@ list holds 12 IDs instead of 20.
      - 3,132
 
 K is 5, the value nearest the estimate. The lane is still about 45% under
-26,000 instances. Nothing was added to reach the estimate. The top's own
-logic came to about 12,700 cells against its estimate of 14,000, before the
+26,000 instances. Nothing was added to reach the estimate. The top logic
+alone came to about 12,700 cells against its estimate of 14,000, before the
 four survivor queues were added.
 
 Throughput
 ~~~~~~~~~~
 
-A walk takes 16 cycles and a walker holds two headers, so a lane takes a
+Because a walk takes 16 cycles and a walker holds two headers, a lane takes a
 header every 8 cycles, and four lanes take one every 2. A first-level unit
 merges two four-word lists in at most seven steps and one cycle to finish.
 That is eight cycles a header, the same rate as the walkers. Each further list
@@ -210,15 +210,15 @@ Memories
      - rule check reads every cycle; loader reads and writes with priority
 
 Every SRAM sits behind a wrapper (``pcl_sram_256x64``, ``pcl_sram_2048x39``)
-that holds the MBIST input mux. The PDK's SRAM model drives X on ``rd_out``
-after a cycle without ``ce_in``, so read data is used only with a registered
-read-valid. The SRAM Liberty gives 218 ps from clock to output and 50 ps of
-setup, in a single view that takes the 10% derate. The PDK Verilog models OR
-a write into the old word, and our simulations use corrected models with the
-same ports.
+that holds the MBIST input mux. Because the PDK's SRAM model drives X on
+``rd_out`` after a cycle without ``ce_in``, read data is used only with a
+registered read-valid. The SRAM Liberty gives 218 ps from clock to output and
+50 ps of setup, in a single view that takes the 10% derate. The PDK Verilog
+models OR a write into the old word, and our simulations use corrected models
+with the same ports.
 
-Macros are placed R0, MX, MY or R180 only. A FinFET macro is never turned by
-90 degrees, and its M4 pins and rails would lose access if it were.
+Macros are placed R0, MX, MY or R180 only. A FinFET macro is not turned by
+90 degrees, because its M4 pins and rails would lose access.
 
 Clocks
 ------
@@ -240,13 +240,14 @@ Clocks
 The two clocks are asynchronous. Every crossing is a two-flop synchroniser, or
 held data qualified by one. Each is bounded by ``set_max_delay
 -ignore_clock_latency`` at one core_clk period, with no clock groups. In scan
-shift both clocks come from the tester at 100 MHz, and there they are timed
-as related clocks, hold included, so that every path through a lock-up latch
-is checked. The
-crossing of the table loader carries the request and the acknowledge through
-synchronisers. The command, write data and read data are held stable from
-before the request rises until after the acknowledge is seen, so they are
-sampled only when stable.
+shift both clocks come from the tester at 100 MHz. There they are timed as
+related clocks, hold included, so that every path through a lock-up latch is
+checked.
+
+The crossing of the table loader carries the request and the acknowledge
+through synchronisers. The command, write data and read data are held stable
+from before the request rises until after the acknowledge is seen, and are
+therefore sampled only when stable.
 
 Clock gates (``pcl_clock_gate``, an ICGx1 with its test enable on
 ``scan_en``) gate the lane's context table and FIFO storage and the top's slot
@@ -283,7 +284,7 @@ arrives just after a core reset can therefore take about two pclk cycles more
 than usual.
 
 What a reset of one domain alone does, in each phase of a crossing, is given
-in the interface note under Resets.
+in the Molokai-PCL interface note, Resets.
 
 Modes
 -----
@@ -315,44 +316,45 @@ Test
 
 Each lane has eight scan chains. Top chain k enters chain k of lane 0 at
 ``scan_in[k]`` and runs through lanes 0 to 3 as the RTL connects them. It then
-runs through the top's own flops to ``scan_out[k]``, so the top has eight
-chains. Stitching moves no lane scan pin off its RTL net. In ``test_mode`` the
-clamps are transparent and the isolation enables are ignored, because every
-chain passes through lanes 2-3.
+runs through the flops of the top to ``scan_out[k]``, and the top therefore has
+eight chains. Stitching moves no lane scan pin off its RTL net. In
+``test_mode`` the clamps are transparent and the isolation enables are ignored,
+because every chain passes through lanes 2-3.
 
-The top's own part of a chain holds flops of both clocks, which come from
-separate pins in shift. The core_clk flops come first, so the clock does not
-change where the chain leaves lane 3. The pclk flops follow, and the chain
-ends on one more core_clk flop (the tail). The tail has a synchronous reset
-and an ungated clock, so ``scan_out`` is known after reset, while most pclk
-flops are hold registers of the table crossing, which have no reset. A
-lock-up latch stands at each change of clock, clocked like the flop before
-it. The latch is open only while that clock is low, so a skew between the two
-clock pins of up to half a shift period does not lose a bit. No chain ends on
-the first stage of a synchroniser. The scan shift simulation runs every chain with the clocks
+The top part of a chain holds flops of both clocks, which come from separate
+pins in shift. The core_clk flops come first, to keep the clock unchanged where
+the chain leaves lane 3. The pclk flops follow, and the chain ends on one more
+core_clk flop (the tail). Most pclk flops are hold registers of the table
+crossing, which have no reset. The tail has a synchronous reset and an ungated
+clock, which makes ``scan_out`` known after reset. A lock-up latch stands at
+each change of clock, clocked like the flop before it. Because the latch is
+open only while that clock is low, a skew between the two clock pins of up to
+half a shift period does not lose a bit. No chain ends on the first stage of a
+synchroniser. The scan shift simulation runs every chain with the clocks
 aligned, and with core_clk 300 ps early and 300 ps late against pclk.
 
 Power
 -----
 
-VDD feeds the top and lanes 0-1, VDD_SW lanes 2-3, both 0.7 V, with a common
-VSS. The lane has one abstract with pins VDD and VSS, and the top connects the
-VDD pin of ``u_lane2`` and ``u_lane3`` to VDD_SW. ``pcl_top.upf`` describes
-the two domains, with the clamps as existing isolation cells at the parent.
+VDD feeds the top and lanes 0-1, and VDD_SW feeds lanes 2-3. Both are 0.7 V,
+with a common VSS. The lane has one abstract with pins VDD and VSS, and the top
+connects the VDD pin of ``u_lane2`` and ``u_lane3`` to VDD_SW. ``pcl_top.upf``
+describes the two domains, with the clamps as existing isolation cells at the
+parent.
 
 The clamps are plain AND gates (OR for ``lane_idle``) in the top, on every
 output of ``u_lane2`` and ``u_lane3``, placed in the top's rows at the lane's
 south edge. Their enable comes from the always-on isolation register, so the
 outputs of an unpowered lane read as those of an idle lane.
 
-The clamp controls are constant in every mode, so no timing repair buffers
+Because the clamp controls are constant in every mode, no timing repair buffers
 them. Placement therefore builds a separate buffer tree for ``test_mode`` and
 for each isolation enable. It has a buffer beside each lane's clamp controls
 (and its ``test_mode`` pin) and a repeater every 100 um back to the driver.
 After each repair at placement, the clock stage, global route and the ECO
-rounds, any buffer that repair has put between a switched lane's output and
-its clamp is moved behind the clamp, so that the clamp input is driven
-straight from the lane pin.
+rounds, any buffer that repair has put between a switched lane's output and its
+clamp is moved behind the clamp, so that the clamp input is driven straight
+from the lane pin.
 
 Grid:
 
@@ -373,10 +375,10 @@ bench's workload run: all lanes at full rate with four-word lists.
 SRAM power. The hand-off requirements (Molokai-PCL partition hand-off, Power)
 estimate 1.8 mW for a 256x64 macro and 2.5 mW for a 2048x39 macro. The kit's
 Liberty already charges 1.345 pJ on each clock edge, which is 2.69 mW a macro
-at 1.0 GHz, and a ``macro_mw`` setting would add to that.
-We set no ``macro_mw`` and size both grids for the Liberty figure, which is
-above the estimates. All SRAM figures rest on the kit's abstract models and
-are estimates.
+at 1.0 GHz, and a ``macro_mw`` setting would add to that. We set no
+``macro_mw`` and size both grids for the Liberty figure, which is above the
+estimates. All SRAM figures rest on the kit's abstract models and are
+estimates.
 
 Floorplan
 ---------
@@ -401,11 +403,11 @@ strip's height and would leave the strip sparse by any other measure.
 Lane
 ~~~~
 
-First estimate: 3,600 um2 of cells and 8 x 702.24 = 5,618 um2 of SRAM at 52%
-give 17,730 um2, about 80 x 222 um. Four SRAMs stacked with 0.96 um between
-them take 170.9 um of the height, and the rest is a south band for the second merge, the output FIFO
-and the pins. Two SRAM columns take 33.4 um of the width and leave a logic
-column of about 46 um.
+As a first estimate, 3,600 um2 of cells and 8 x 702.24 = 5,618 um2 of SRAM at
+52% give 17,730 um2, about 80 x 222 um. Four SRAMs stacked with 0.96 um between
+them take 170.9 um of the height, and the rest is a south band for the second
+merge, the output FIFO and the pins. Two SRAM columns take 33.4 um of the width
+and leave a logic column of about 46 um.
 
 - The SRAMs stand in two columns of four along the west and east edges (west
   column MY, east column R0), so their pins face the logic column. The west
@@ -417,13 +419,13 @@ column of about 46 um.
   the pins. All lane pins are on the south edge, in the order of the committed
   pin-order table.
 - The lane routes M1 to M6 and leaves every third M6 track free, as routing
-  blockage bands that its abstract shows open. M6 is horizontal, so the top's
-  east-west buses over the lanes use only these bands.
+  blockage bands that its abstract shows open. Because M6 is horizontal, the
+  top's east-west buses over the lanes use only these bands.
 
 Top
 ~~~
 
-First estimate: four lanes of 17,760 um2, 6,774 um2 of rule banks and
+As a first estimate, four lanes of 17,760 um2, 6,774 um2 of rule banks and
 2,100 um2 of cells at 54% give about 148,000 um2, about 360 x 411 um. Four
 lanes of 80 um and three channels of at most 10 um take 350 um of the width.
 The south strip is about 185 um, set by the 166.6 um rule banks.
@@ -495,15 +497,16 @@ Targets at SS (0.63 V, 100 C), and hold also at FF:
 All port delays count from the mean clock arrival at the registers.
 
 Every lane output comes from a flop, and every lane input goes to a flop
-through at most two gates, so 400 ps inside the lane covers the pin-to-flop
-wire. The known long paths and their fix in the RTL:
+through at most two gates, and 400 ps inside the lane therefore covers the
+pin-to-flop wire. The known long paths and their fix in the RTL:
 
-- Walker compare and child select: node register, 32-bit compare, child mux,
-  MBIST mux and the SRAM address setup (50 ps) in one cycle.
-- Merge advance: a 12-bit compare of registered block ends and a FIFO pop in
+- Walker compare and child select, from the node register through the 32-bit
+  compare, child mux and MBIST mux to the SRAM address setup (50 ps), in one
+  cycle.
+- Merge advance, a 12-bit compare of registered block ends and a FIFO pop, in
   one cycle.
-- Lane 2-3 outputs through the clamps into the rule check: registered at the
-  lane's south pins before arbitration.
+- Lane 2-3 outputs through the clamps into the rule check, which are
+  registered at the lane's south pins before arbitration.
 
 SLVT is at most 28% of instances. The flow starts with RVT and LVT, and SLVT
 is allowed only in repair.

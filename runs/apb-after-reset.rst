@@ -12,15 +12,15 @@ first pclk cycle after ``presetn`` rises. With the first top RTL they failed:
 Diagnosis
 ---------
 
-The pclk side took up a transfer only in its setup phase. The reset
+The pclk side took up a transfer only in its setup phase. Because the reset
 synchroniser holds the pclk side in reset for two cycles after ``presetn``
-rises, so the setup phase of that first transfer fell inside the internal
-reset, and the access phase alone was never taken up.
+rises, the setup phase of that first transfer fell inside the internal reset,
+and the access phase alone was not taken up.
 
 Fix
 ---
 
 A transfer is now also taken up in its access phase when the pclk side is
-neither busy nor answering. After an answered transfer the bus is always in
-its idle or setup phase, so no transfer is taken twice. Both runs pass from
-commit c872f2d on, and the whole bench passes at both levels.
+neither busy nor answering. No transfer is taken twice, because after an
+answered transfer the bus is always in its idle or setup phase. Both runs pass
+from commit c872f2d on, and the whole bench passes at both levels.

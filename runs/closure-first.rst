@@ -5,27 +5,28 @@ The first attempt at the closing run started as one
 ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit
 413db36, with ``build/`` empty. It carried the fixes for findings F1 to F8 of
 the design review (Findings after the second top route). It was stopped in
-the top's detailed route, and the rest ran from a later commit, so it is not
-the clean-checkout run that the closure asks for.
+the top's detailed route, and the rest ran from a later commit. It is
+therefore not the clean-checkout run that sign-off needs.
 
 What ran
 --------
 
-- Lane, 413db36, from synthesis to GDS and views (19:29 to 20:23 UTC). The ECO
-  rounds read::
+- The lane at 413db36 ran from synthesis to GDS and views (19:29 to
+  20:23 UTC). The ECO rounds read::
 
      eco: round 1 extracted, setup 30.6 ps, hold 2.7 ps
      eco: round 1, 0 cells resized, 2 nets to route again
      eco: round 2 extracted, setup 30.6 ps, hold 10.4 ps
      final: mode func, WNS 30.6 ps, TNS 0.0 ps, hold 10.4 ps
 
-- Top, 413db36, from synthesis to global route (20:23 to 20:37 UTC), then
-  stopped in detailed routing (see the next section).
-- Top, ce4fd41, from global placement to GDS (20:45 to 23:17 UTC) in the same
-  build folder. The lane's inputs are the same at both commits, and make's
-  content hashes kept the lane's stages.
-- Sign-off of the lane (``--record``) beside the top's build, then of the top
-  (``--record``), by ``signoff run`` directly. The own checks ran by make.
+- The top at 413db36 ran from synthesis to global route (20:23 to
+  20:37 UTC), and was then stopped in detailed routing (see the next section).
+- The top at ce4fd41 ran from global placement to GDS (20:45 to 23:17 UTC) in
+  the same build folder. The lane's inputs are the same at both commits, and
+  make's content hashes kept the lane's stages.
+- Sign-off ran by ``signoff run`` directly, with ``--record``, first for the
+  lane beside the top's build and then for the top. The project checks ran
+  from make.
 
 The stages ran with 8 threads. The figures below come from this run.
 
@@ -33,18 +34,18 @@ Supply pins of the clamp-control buffers
 ----------------------------------------
 
 Reading ``12_grt.odb`` of the top at 413db36 showed 26 instances with no
-supply connection, exactly the clamp-control buffers that placement adds
+supply connection. They are the clamp-control buffers that placement adds
 (``test_mode_lane0`` to ``isolate_lane3_repeater1``). Placement marked them
 dont_touch as soon as they were built, and ``global_connect`` skips dont_touch
 cells::
 
    [WARNING ODB-0383] test_mode_lane2_repeater4 is marked do not touch and will be skipped in global connections.
 
-The grid check and LVS would have failed on them. Placement now connects
-their supply pins before marking them (ce4fd41), and the top's placement
-stage hashes ``flow/top/place.tcl``, which it did not, so that change rebuilt
-placement. After the fix ``11_cts.odb`` has no instance with an unconnected
-supply pin.
+The grid check and LVS would have failed on them. Placement now connects their
+supply pins before marking them (ce4fd41). The top's placement stage also
+hashes ``flow/top/place.tcl``, which it did not before, and that change
+therefore rebuilt placement. After the fix ``11_cts.odb`` has no instance with
+an unconnected supply pin.
 
 Top ECO rounds
 --------------
@@ -66,7 +67,7 @@ and the route with 0 violations after 46 minutes. The ECO rounds read::
 
 The second round found 25 slew misses on the extracted view and repaired
 none. ``repair_design`` finds them from the SPEF but sizes and buffers by its
-own wire estimates, by which these nets pass. They are the table loader's
+wire estimates, by which these nets pass. They are the table loader's
 broadcast of ``tbl_wdata`` to the lanes (a BUFx2 or INVx3 driving three lane
 pins about 185 um apart, 52 fF of extracted wire), and the final report
 shows them up to 43.6 ps over the 320 ps limit::
@@ -74,8 +75,8 @@ shows them up to 43.6 ps over the 320 ps limit::
    place2809/Y                           320.00  363.56  -43.56 (VIOLATED)
    u_table_loader/_0870_/Y               320.00  357.69  -37.69 (VIOLATED)
 
-Fix (f502e9f): in each round, every driver still over the slew limit on the
-extracted view takes the next larger cell of its family, and a round also
+In the fix (f502e9f), each driver still over the slew limit on the extracted
+view takes the next larger cell of its family in each round, and a round also
 runs while slew misses remain, up to three rounds. On this run's routed top
 (``13_route.odb`` and round 1's SPEF) the first round then upsized 28 drivers
 and left no slew miss on the extracted view::
@@ -122,13 +123,14 @@ Every other check passes. The lines that decided::
    PASS  grid         9 of 9 items passed, 2418 s
    PASS  lvs          7 of 7 items passed, 2512 s
 
-The top's own IR drop is 1.06% on VDD, 1.01% on VDD_SW and 1.07% on VSS at
-the workload's power, against 1.9% for the top's share.
+The IR drop of the top alone is 1.06% on VDD, 1.01% on VDD_SW and 1.07% on VSS
+at the workload's power, against 1.9% for the top's share.
 
-Own checks
-----------
+Project checks
+--------------
 
-The own checks ran by make on this run's databases and sign-off runs.
+The project checks ran from make on the databases and sign-off runs of this
+run.
 
 - Pass: SLVT share (0 of 157,041 instances), floorplan and chains at both
   levels (top chains of 599 to 602 flops, 8 lock-up latches at the 8 clock
@@ -140,17 +142,18 @@ The own checks ran by make on this run's databases and sign-off runs.
 
      isolation_sim: FAIL a control output unknown in 3386 cycles, equally in the shadow, so not through a clamp (631 s)
 
-  The unknown output is ``scan_out`` (``11x1111x``). Since the top's segment
+  The unknown output is ``scan_out`` (``11x1111x``). Because the top segment
   comes last on each chain, ``scan_out[k]`` in functional modes shows the last
-  pclk flop of the chain, and on two chains that is a hold register of the
-  table crossing, which has no reset by design. The shadow top reads the
-  same, so no clamp passes it. The fix is in stitching: end each chain on a
-  flop that has a reset. Not done yet.
+  pclk flop of the chain. On two chains that is a hold register of the table
+  crossing, which has no reset by design. The shadow top reads the same, so
+  the unknown does not come through a clamp. The fix belongs in stitching,
+  which must end each chain on a flop that has a reset. It was not made in
+  this attempt.
 - Fail: the new UPF check (``make upf-check``) finds 23 buffers on VDD between
   outputs of ``u_lane2`` and ``u_lane3`` and their clamps, put there by hold
   repair at the clock stage. Their inputs float while VDD_SW is off. Marking
   the lane output nets dont_touch at placement made placement's setup repair
-  stop with ODB-0373, so that change was not kept.
+  stop with ODB-0373, and that change was not kept.
 - Pass: flat timing of the top with four lane netlists, every mode at SS and
   FF::
 
@@ -187,21 +190,21 @@ Before and after
    * - excepted endpoints at the top
      - 1,656 (14 exceptions)
      - 1,386 (16 exceptions)
-   * - IR of both levels, own sum at peak
+   * - IR of both levels, project sum at peak
      - VDD 1.41%, VDD_SW 1.37%, VSS not summed
      - VDD 1.41%, VDD_SW 1.37%, VSS 1.40%
 
 What was not checked
 --------------------
 
-- This is not the clean-checkout run that the closure asks for: the top was
+- This is not the clean-checkout run that sign-off needs. The top was
   rebuilt from placement in the same build folder, and the sign-off runs were
   started by hand after a make race (two makes rewriting the same hash files
   at once) stopped the first start of the top's sign-off. The next run must be
   one ``make signoff`` from a clean checkout.
 - The slew fix (f502e9f) has been run only through the ECO stage outside
   make, not to sign-off.
-- The top's own views and ``make top-views-check`` ran on copies of this run's
-  databases: the views are optimistic by up to 90.2 ps on the input port
+- The top's views and ``make top-views-check`` ran on copies of this run's
+  databases. The views are optimistic by up to 90.2 ps on the input port
   groups, because ``write_timing_model`` leaves out the SDC's derates.
 

@@ -3,11 +3,11 @@ Closing run, second attempt
 
 The second attempt started as one ``make signoff THREADS=8 RECORD=--record``
 from a clean checkout of commit 8c8501f, with ``build/`` empty, at 02:52 UTC.
-It carried the fixes for the misses of the first attempt (design review,
-Findings after the second top route, F10 to F13): the ECO's upsizing for slew,
-chains that end on a reset flop, buffers moved behind the clamps of lanes 2-3,
-and top views with the derates in their input checks. The signoff target now
-runs the lane's sign-off beside the top's build.
+It carried the fixes for the misses of the first attempt (Design review,
+Findings after the second top route, F10 to F13). These are the ECO's upsizing
+for slew, chains that end on a reset flop, buffers moved behind the clamps of
+lanes 2-3, and top views with the derates in their input checks. The signoff
+target now runs the lane's sign-off beside the top's build.
 
 The lane
 --------
@@ -22,7 +22,7 @@ Sign-off (``--record``), beside the top's build::
 
    SIGNOFF PASS pcl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A second run of the lane with ``--release`` (4 jobs, its own output folder)
+A second run of the lane with ``--release`` (4 jobs, a separate output folder)
 took 21 minutes, with gate-level simulation, DRC and mutants included::
 
    PASS  gatesim      22 of 22 items passed, 1069 s
@@ -40,7 +40,7 @@ The top
 -------
 
 Stitching gives 4,797 flops and 16 lock-up latches in 8 chains, two latches a
-chain since each chain now ends on a reset core_clk flop. The clock stage
+chain, because each chain now ends on a reset core_clk flop. The clock stage
 moved 19 hold buffers from ahead of the clamps of lanes 2-3 to behind them,
 and global route one more::
 
@@ -61,7 +61,7 @@ pass, with 892 violations left to mend::
    [ERROR DRT-1231] Pin u_slot_table/g_row\[26\].info\[10\]$_DFF_P_/SI does not have access point
 
 The pin belongs to an untouched flop. The resized cells grew in place beside
-it, and the old wires of its own nets blocked the access that the router
+it, and the old wires of its nets blocked the access that the router
 looks for. The fix (f165e0e, in the top's ECO script, so that the lane's
 stages stay as they are) catches the error, takes the wires off every net of
 that cell and routes again, up to four times. Without a pin name in the log
@@ -71,9 +71,9 @@ global route guides.
 The run then went on from a clean checkout of f165e0e in the same build
 folder. Make's content hashes kept the lane and the top up to detailed
 route, and the top's ECO ran again from ``13_route.odb``. The result is
-therefore not the clean-checkout run that the closure needs: the build began
-at 8c8501f and continued at f165e0e, which differ in the top's ECO script
-and in documents only.
+therefore not the clean-checkout run that sign-off needs. The build began at
+8c8501f and continued at f165e0e, which differ in the top's ECO script and in
+documents only.
 
 In the rerun the first round's router stopped again on the same pin, and the
 retry took over::
@@ -82,8 +82,8 @@ retry took over::
 
 The router then started again from its first pass, this time from 4,650
 violations at 90% of that pass (1,940 at its end the first time). The session
-ended twelve minutes into that pass, which ended the run, so the attempt has
-no result for the top past its first ECO round.
+ended twelve minutes into that pass and ended the run with it. The attempt
+therefore has no result for the top past its first ECO round.
 
 Cause of the ECO round
 ----------------------
@@ -119,8 +119,8 @@ extraction (``u_lane1/in_key[70]``, fast corner):
      - 438 ps
 
 Global route reads the top's clock nets at about twice their extracted
-capacitance. The dispatch registers sit deeper in the tree than the lane
-clock pins, so their clock gains more from extraction, and the hold at the
+capacitance. Because the dispatch registers sit deeper in the tree than the
+lane clock pins, their clock gains more from extraction, and the hold at the
 lane inputs shrinks by about 30 ps. Of the 91 endpoints under 10 ps, 82 are
 ``in_key`` pins of lanes 1 and 3. The slew misses are on long port nets from
 the west edge to input buffers placed 150 um away, and on the table loader's

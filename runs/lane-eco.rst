@@ -18,8 +18,9 @@ the lane's edit in ``flow/lane/eco.tcl``). Each SRAM clock pin gets a BUFx8
 keeps about the leaf's arrival. Fillers are taken out first, every other cell
 is locked through legalization, and the changed nets lose their wires before
 the incremental global route and the detailed route. Two trials failed
-before the stage ran: legalization failed while the fillers were locked with
-the rest, and destroying the wire of a new net with none crashed the tool.
+before the stage ran. Legalization failed while the fillers were locked with
+the rest, and destroying the wire of a new net that had none crashed the
+tool.
 
 The round's detailed route ended with no violation. The whole run then
 passed::
@@ -51,5 +52,5 @@ passed::
 
 The hold slack is small. The sign-off command's notes on closing (ASAP7, at
 20,000 cells and more) say that hold inside a block read 4 to 6 ps worse in
-flat timing than in the block alone, so the lane's margin may not hold in the
-top's flat timing.
+flat timing than in the block alone, and the lane's margin may therefore not
+hold in the top's flat timing.

@@ -7,8 +7,8 @@ with the SRAMs of each column abutted and with repair at the slow corner
 only.
 
 Stitching put 4,169 flops on eight chains of 521 or 522. Global routing ended
-without overflow, and M6 carried almost nothing, so the reserved bands cost
-the lane no routing::
+without overflow. M6 carried almost nothing, which shows that the reserved
+bands cost the lane no routing::
 
    M2     25.48%   0 / 0 / 0
    M3     33.70%   0 / 0 / 0
@@ -31,7 +31,7 @@ SRAMs now stand 0.96 um apart (20 M4 tracks), which keeps every pin on track.
 The routed lane read WNS +114.3 ps and hold -1.5 ps at SS with extracted
 parasitics. The hold misses were shift paths (QN to SI). Sign-off also checks
 SI hold in the functional modes, because case analysis on ``scan_en`` does not
-remove a flop's own hold check on SI. The hold margin went from 10 to 20 ps,
+remove the hold check of a flop on SI. The hold margin went from 10 to 20 ps,
 and every stage after placement now repairs at SS and FF together.
 
 .. list-table::

@@ -23,12 +23,12 @@ Reading
 Both fields get a header's commands at the same walk end, each fetcher keeps
 one command queued behind the list it streams, and every list gives at least
 one word, with an end word. The end words of a header leave both sides in the
-same step. We worked the slowest case by hand: field 1 behind on commands with
-one-word or empty lists, which its fetcher turns out at one list every two
+same step. We worked the slowest case by hand, with field 1 behind on commands
+and one-word or empty lists, which its fetcher turns out at one list every two
 cycles. Field 1's next word then reaches its head in the second cycle after
-the step that ended the header, which is the first cycle the unit may step
-again, so the margin is zero cycles. The cycle left free after each header is
-what covers it.
+the step that ended the header, which is the first cycle in which the unit may
+step again. The margin is therefore zero cycles, and the cycle left free after
+each header is what covers it.
 
 What was run
 ------------
@@ -44,7 +44,7 @@ The property was checked by SymbiYosys on a harness
 - the head order flops ``a_below`` and ``a_same``, cut to free inputs, so
   that any pop choice is allowed
 
-One assumption is made: the walk pointer never laps a fetch pointer (16
+One assumption is made, that the walk pointer never laps a fetch pointer (16
 commands outstanding). In the lane at most eight headers are in flight, and
 a header leaves only after both fields have taken its command. ``scan_en`` is
 held at 0, as in every functional mode. The ICG cell is replaced by a latch
@@ -64,7 +64,7 @@ Results at commit 199a1e6, working tree with the harness added:
    * - harness check, assertion that both heads are valid with only field
        0 at its end
      - abc bmc3
-     - FAIL at step 9, so the harness reaches merge steps
+     - FAIL at step 9, which shows that the harness reaches merge steps
    * - property without ``!step_end``, BMC depth 20
      - abc bmc3
      - PASS
@@ -93,7 +93,8 @@ Result
 The mutant is neither killed nor proved equivalent.
 
 - No test was added. The bounded search found no input that makes field 1
-  late, so there is no trace to build a lane bench case from.
+  late, and there is therefore no trace from which to build a lane bench
+  case.
 - No proof. An unbounded proof needs an invariant that ties the headers held
   in field 0's pipeline (command queue, fetch, FIFO, head) to those in field
   1's, or an engine that finds it. Neither PDR run finished.

@@ -16,8 +16,9 @@ it. A control output must still be known after reset.
 
 The register now clears in reset, and the clock gate also opens while the
 reset is asserted, so that the clearing edge reaches it (commit a69b075, the
-RTL freeze). The interface note's reset table says that ``apb_pslverr`` is 0
-from the third pclk cycle of ``presetn`` until the next answer.
+RTL freeze). The reset table of the Molokai-PCL interface note (Resets) says
+that ``apb_pslverr`` is 0 from the third pclk cycle of ``presetn`` until the
+next answer.
 
 .. list-table::
    :header-rows: 1

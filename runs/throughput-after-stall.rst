@@ -14,22 +14,23 @@ c872f2d it failed:
 Diagnosis
 ---------
 
-The accepted headers came in rounds of exactly 8 cycles (gaps 5, 1, 1, 1)
-except one round of 10 at cycle 28568, where dispatch skipped lane 2 because
-all eight of its slots were in use. A probe of slot lifetimes (dispatch to the
-slot's release) showed lane 2 at 67 cycles for one header, against the 63 that
-eight slots allow at one header every 8 cycles. Of those 67 cycles, 14 were
-spent waiting for the lane's survivor register in the retire stage, which was
-refilled only in the cycle after it emptied, so a lane could send a word at
-most every second cycle. A run of headers with four to six candidates on one
-lane then held its slots. The lane itself was not the cause (37 to 40 cycles
-to the first candidate), and the bank arbiters added at most 7.
+The accepted headers came in rounds of 8 cycles (gaps 5, 1, 1, 1) except one
+round of 10 at cycle 28568, where dispatch skipped lane 2 because all eight of
+its slots were in use. A probe of slot lifetimes (dispatch to the slot's
+release) showed lane 2 at 67 cycles for one header, against the 63 that eight
+slots allow at one header every 8 cycles. Of those 67 cycles, 14 were spent
+waiting for the survivor register of the lane in the retire stage. That
+register was refilled only in the cycle after it emptied, and a lane could
+therefore send a word at most every second cycle. A run of headers with four to
+six candidates on one lane then held its slots. The lane itself was not the
+cause (37 to 40 cycles to the first candidate), and the bank arbiters added at
+most 7.
 
 Fix
 ---
 
 The survivor register became a four-word queue for each lane, with room
-judged from its registered count, so the output merge stays out of the retire
+judged from its registered count to keep the output merge out of the retire
 decision. Two alternatives were tried and dropped: refilling in the same cycle
 (longest life 64 in the workload run) and a two-word queue (62, one cycle
 inside the budget).

@@ -68,20 +68,20 @@ nets, and needs a separate tree for the ungated flops, or balancing by hand
 after the tree. The balancing after the tree, described below, does that
 work.
 
-The lanes are clocked from a small separate tree, a root under the middle
-of the lane row, a buffer under each pair and one under each lane's clock
-pin. A single buffered wire across the four lanes had given 756 ps to lane 3
-and a hold miss of 307 ps at its inputs.
+The lanes are clocked from a small separate tree, with a root under the middle
+of the lane row, a buffer under each pair and one under each lane clock pin. A
+single buffered wire across the four lanes had given 756 ps to lane 3 and a
+hold miss of 307 ps at its inputs.
 
 Balancing after the tree
 ------------------------
 
 A second series of trials ran the stage on the same stitched database, at SS
 with placement parasitics and propagated clocks, and looked at the arrivals
-at the flops rather than at ``report_clock_skew``. That command pairs a flop
-with a clock gate's or a lane's clock pin and adds the uncertainty, so it
-still reads 351 ps for core_clk and 512 ps for pclk on a tree whose flops lie
-within 50 ps of each other. The tree builder's options did not help:
+at the flops rather than at ``report_clock_skew``. Because that command pairs
+a flop with the clock pin of a clock gate or a lane and adds the uncertainty,
+it still reads 351 ps for core_clk and 512 ps for pclk on a tree whose flops
+lie within 50 ps of each other. The tree builder's options did not help:
 
 .. list-table::
    :header-rows: 1

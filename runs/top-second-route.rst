@@ -4,7 +4,7 @@ Top, second route
 The second top run was built stage by stage from the frozen RTL on the
 signed-off lane, with four changes that the first route's misses called for.
 
-- The lane abstract no longer writes the lane's own M5 wire and via landing on
+- The lane abstract no longer writes the lane's M5 wire and via landing on
   each pin as obstructions. They touched the pins, so every wire that ended on
   a lane pin broke the M5 end-of-line keep-out against them.
 - The top's clock stage balances the tree after it is built
@@ -12,9 +12,9 @@ signed-off lane, with four changes that the first route's misses called for.
 - The VSS straps of the switched grids on M9 become VSS pins, as VDD_SW's
   straps already were. VSS over lanes 2-3 had been fed only through the M8
   bridges, which gave the 25.5% drop.
-- ``test_mode`` gets a buffer beside its pin. The flow's SDC holds it at 0,
-  so ``buffer_ports`` skipped it, and the port alone drove the clamps of both
-  far lanes with 1.42 ns of slew.
+- ``test_mode`` gets a buffer beside its pin. Because the flow's SDC holds it
+  at 0, ``buffer_ports`` skipped it, and the port alone drove the clamps of
+  both far lanes with 1.42 ns of slew.
 
 Routing
 -------
@@ -37,9 +37,9 @@ The top's ECO round now extracts the routed database and repairs slew, setup
 and hold from those parasitics at SS and FF. Two attempts failed before it
 worked:
 
-- With the extraction in the ECO's own session, the router's first pass met
+- With the extraction in the ECO session, the router's first pass met
   448,480 violations, because extraction drops the router's patches from the
-  wires that it reads. The extraction now runs in a session of its own.
+  wires that it reads. The extraction now runs in a separate session.
 - The ECO session did not set the flow's dont-use list, and nets that repair
   added had no parasitics (EST-0027, wire load models). Repair then put
   HB1xp67 and HB4xp67 delay cells on the header inputs, and the flow's final
@@ -76,13 +76,13 @@ five router passes to 0 violations.
      - setup +31.3 ps, hold -10.3 ps
 
 The final report's hold miss is on the header inputs at FF
-(``hdr_data[6]`` to ``u_ingress/skid_data[6]``): the ingress flops are clocked
-47 ps after the mean arrival there, and the input's minimum delay counts from
-the mean. The ECO round, which reads the SDC after the SPEF, saw +10.8 ps on
-the same paths; the final report reads the SDC before the SPEF.
+(``hdr_data[6]`` to ``u_ingress/skid_data[6]``). The ingress flops are clocked
+47 ps after the mean arrival there, and the minimum delay of the input counts
+from the mean. The ECO round, which reads the SDC after the SPEF, saw +10.8 ps
+on the same paths, while the final report reads the SDC before the SPEF.
 
 A later reading of this run found a second cause and gives a different ECO
-figure (design review, Findings after the second top route, F1). The ECO
+figure (Design review, Findings after the second top route, F1). The ECO
 round extracted the database before its rerouting, and the rerouting removed
 14 fF of coupling from the input's net. On that reading the ECO round saw a
 hold slack of +42.6 ps on ``hdr_data[6]``, against the -9.3 ps of the sign-off
@@ -134,12 +134,12 @@ value of -11.2 ps to +31.3 ps.
 
 The slew misses are the clamps' ``test_mode`` inputs. ``test_mode_input``
 stands at the pin, but the buffers that placement's repair put on its net are
-gone in the final database, so one BUFx2 drives nine loads across the strip.
-The net is constant in every mode, so timing repair leaves it alone.
-Placement now builds a buffer tree for it (design review, Findings after the
-second top route, F2).
+gone in the final database. One BUFx2 therefore drives nine loads across the
+strip. Because the net is constant in every mode, timing repair leaves it
+alone. Placement now builds a buffer tree for it (Design review, Findings after
+the second top route, F2).
 
-The own scan shift, reset, isolation and MBIST simulations pass on this
+The project's scan shift, reset, isolation and MBIST simulations pass on this
 database's netlists (``make netsim``), and flat timing of the top with the
 four lane netlists and their parasitics passes in every mode: +24.8 ps setup
 (func at SS) and +2.7 ps hold (FF), against -34.1 ps and -27.2 ps on the

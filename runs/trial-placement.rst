@@ -4,9 +4,8 @@ Trial placement of both levels
 The first full-size netlists of both levels (K = 5) were taken through
 synthesis, the scan flop swap, floorplan, macro and pin placement, taps, power
 grid, and global and detailed placement (``make lane-place top-place``, four
-threads).
-Timing is at SS with the scan flops, clock gates, 5% OCV (10% on the SRAMs)
-and the uncertainties in, with ideal clocks and wires estimated from
+threads). Timing is at SS with the scan flops, clock gates, 5% OCV (10% on the
+SRAMs) and the uncertainties in, with ideal clocks and wires estimated from
 placement.
 
 .. code-block:: text
@@ -41,7 +40,7 @@ placement.
 The lane's worst path runs from the ``bist_start`` port through the MBIST
 phase logic (600 ps outside, a buffer, an inverter, a fanout buffer and an
 OA211). The top's south strip is 211.7 um high, set by the rule banks, and
-is sparse, as the plan expected.
+is sparse, as the Molokai-PCL specification expects (Floorplan).
 
 .. image:: pictures/lane_placed.png
 .. image:: pictures/top_placed.png
