@@ -139,9 +139,10 @@ Findings after the second top route
 Reading the second top route and its sign-off run gave the cases below. Each
 is fixed in the flow, the constraints or the bench, and covered by the run
 named in the last column. "Closing run" is the clean-checkout ``make signoff``
-run that is still to come. Its first attempt (run record *Closing run, first
-attempt*) passed the sign-off checks for F1 to F4 and F9, and the project
-check for F5.
+run of 46b13f1 (run record *Closing run, fourth attempt*), in which every
+check named below passed. Its first attempt (run record *Closing run, first
+attempt*) had already passed the sign-off checks for F1 to F4 and F9, and the
+project check for F5.
 
 .. list-table::
    :header-rows: 1

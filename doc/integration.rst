@@ -217,8 +217,8 @@ from the bumps: 2.4% (16.8 mV) at the peak workload, of which 1.9% is the
 top's from the bumps to the lane pins and 0.5% the lane's from its pins. The
 drop in the package and the board above the bumps is not in it. At the peak
 workload the lane and top together drop 1.41% on VDD, 1.37% on VDD_SW and
-1.40% on VSS, and the block takes 128.2 mW in the bench's workload run at TT (both from the first
-closing attempt, ce4fd41). SRAM power rests on the kit's abstract models and
+1.40% on VSS, and the block takes 127.2 mW in the bench's workload run at TT
+and 126.1 mW at SS (closing run of 46b13f1). SRAM power rests on the kit's abstract models and
 is an estimate.
 
 Clocks
@@ -236,18 +236,19 @@ Clocks
    * - ``core_clk``
      - 1.0 ns, 10 ns in scan shift
      - 30 ps, 8 ps
-     - 684.7 to 715.8 ps to the top's registers (mean 698.1 ps)
-     - 403.1 to 447.9 ps (mean 421.4 ps)
+     - 637.3 to 680.2 ps to the top's registers (mean 653.0 ps over every
+       sink)
+     - 373.2 to 416.8 ps (mean 394.2 ps)
    * - ``pclk``
      - 10 ns
      - 300 ps, 8 ps
-     - 439.7 to 459.0 ps (mean 448.7 ps)
-     - 259.3 to 289.1 ps (mean 276.0 ps)
+     - 403.6 to 425.9 ps (mean 416.9 ps)
+     - 247.8 to 272.7 ps (mean 257.0 ps)
 
 The insertion delays come from ``make clock-tree`` on the top's clock-tree
-database with placement parasitics (first closing attempt, ce4fd41). The lane
-pins see core_clk at 683.0 to 684.1 ps at SS, and each lane adds about 249 ps
-to the lane's registers.
+database with placement parasitics (closing run of 46b13f1). The lane pins see
+core_clk at 393.9 to 414.1 ps at SS, and each lane adds 249.4 ps to the lane's
+registers (its view's clock tree path).
 
 Both clock pins are on the south edge, and each drives one large buffer beside
 it. The clocks are asynchronous. Every crossing inside is a two-flop

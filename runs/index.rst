@@ -188,6 +188,28 @@ placed instances without taps and fillers.
      - 857 (ECO router, spacing rule of the clock nets only; sign-off DRC PASS)
      - 31,689
      - :doc:`closure-third`
+   * - fourth closing attempt, release 1.0
+     - pcl_lane
+     - 46b13f1
+     - whole sign-off run (recorded), PASS; also PASS under ``--release``
+     - +27.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 31,246
+     - :doc:`closure-fourth`
+   * - fourth closing attempt, release 1.0
+     - pcl_top
+     - 46b13f1
+     - whole sign-off run (recorded), PASS; every project check PASS; also PASS under ``--release``
+     - +34.9 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 857 (ECO router, spacing rule of the clock nets only; sign-off DRC PASS)
+     - 31,689
+     - :doc:`closure-fourth`
 
 Bench and sign-off runs that decided something:
 
@@ -212,3 +234,6 @@ Bench and sign-off runs that decided something:
 - :doc:`top-views-third`: the top's views written again from the third
   attempt's databases, with the clock ports driven and the data inputs at
   their driven slews, passed their comparison with flat timing.
+- :doc:`closure-fourth`: the fourth attempt, the first clean-checkout run in
+  which both levels and every project check passed, and the release 1.0 runs
+  and hand-off from the same checkout.

@@ -1,0 +1,109 @@
+Release 1.0
+===========
+
+Release 1.0 of Molokai-PCL is the repository at commit 46b13f1 and the
+hand-off set that ``make handoff`` collects from one clean-checkout build of
+that commit. The block is the multi-match packet classifier ``pcl_top`` with
+four ``pcl_lane`` partitions, in ASAP7 at 1.0 GHz. The chip carries two
+copies of it.
+
+Build and runs
+--------------
+
+Every result below comes from one clean checkout of 46b13f1 with an empty
+build folder, on 8 threads (run record *Closing run, fourth attempt*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - verdict
+   * - ``make signoff THREADS=8 RECORD=--record``
+     - SIGNOFF PASS at ``pcl_lane`` (28 passed) and ``pcl_top`` (29 passed),
+       every project check PASS, no error
+   * - ``signoff run signoff/pcl_lane.toml --release --out
+       build/signoff/release/pcl_lane``
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/pcl_top.toml --release --out
+       build/signoff/release/pcl_top``
+     - SIGNOFF PASS, 30 passed (gate-level simulation, mutants and DRC of
+       the whole die included)
+   * - ``make handoff LANE_RUN=build/signoff/release/pcl_lane
+       TOP_RUN=build/signoff/release/pcl_top``
+     - PASS, 26 files in the manifest
+
+``signoff/pending`` is empty at this commit.
+
+Hand-off set
+------------
+
+The manifest names each file with its size and hash, the commit, and the
+sign-off report of each level. A copy is kept as runs/release-1.0-manifest.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - files
+   * - ``pcl_top``
+     - GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF, SDC
+       for ``func``, ``func_iso``, ``shift`` and ``mbist``, UPF, bump map and
+       pin order
+   * - ``pcl_lane``
+     - GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF, SDC
+       for the four modes and pin order
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The integration notes describe each view and how it is used.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - ``pcl_lane``
+     - ``pcl_top``
+   * - setup, worst over the modes at SS and FF
+     - +27.9 ps
+     - +34.9 ps
+   * - hold, worst over the modes at SS and FF
+     - +10.4 ps
+     - +9.4 ps
+   * - flat timing, top with four lane netlists
+     -
+     - +30.8 ps setup, +5.4 ps hold
+   * - static IR drop at 1.25 times peak, both levels
+     -
+     - VDD 1.77%, VDD_SW 1.71%, VSS 1.75%
+   * - power on the workload, TT and SS (estimates)
+     - 28.6 mW, 27.7 mW
+     - 127.2 mW, 126.1 mW
+   * - top views against flat timing
+     -
+     - at most 3.2 ps optimistic
+
+Known limits
+------------
+
+- SRAM timing and power rest on the kit's abstract, typical-only models, so
+  the power and IR figures are estimates.
+- No capture mode is timed or simulated, no ATPG was run, and VDD_SW is not
+  switched in any simulation (integration notes, Not checked).
+- The ECO stage of the top does not stop on the detailed router's remaining
+  violations. In this build they were 857 cases of the clock nets' spacing
+  rule, which the deck does not judge, and sign-off's DRC passed.
+- The top's Liberty views are up to 57.0 ps pessimistic on the outputs at SS
+  setup. Their input checks are written at the slews of the SDC's BUFx2
+  driver.
+- Flat hold at the top (+5.4 ps) reads 4 ps below sign-off's figure with the
+  lanes' views (+9.4 ps).
+- Lane mutant 101 (first-level ``b_valid`` stuck at 1) survives. No input
+  of up to 20 cycles after reset tells it apart, and it is neither killed
+  nor proved equivalent (run record *Lane mutant 101*). The lane's mutant
+  score (93.3%, and 85.0% in control) still passes its limits.
+- The Makefile has no lock against two ``make`` runs in one build folder.

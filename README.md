@@ -9,22 +9,19 @@ TCP-flag and connection-state conditions, and every surviving rule leaves on a
 lane partitions (`pcl_lane`) under one top level (`pcl_top`), with 34 SRAM
 macros. Lanes 2-3 sit on the switched rail VDD_SW.
 
-![pcl_top routed (GDS of the third closing attempt, d5d3728): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
+![pcl_top routed (GDS of release 1.0, 46b13f1): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
 ## Status
 
-One `make signoff THREADS=8 RECORD=--record` from a clean checkout of
-`d5d3728`, with an empty build folder, gives SIGNOFF PASS at `pcl_lane` and at
-`pcl_top` (run record *Closing run, third attempt*). Flat timing, IR of both
-levels, the scan shift, reset, isolation and MBIST simulations and the other
-project checks pass on its netlists, except one: the top's Liberty views were
-optimistic against flat timing by up to 19.1 ps at SS setup, where the check
-allows 10 ps. The view script is fixed in `46b13f1`, and its views of the same
-databases pass that check with at most 3.2 ps (run record *Top views on the
-third attempt's databases*). Until a clean-checkout run of the fix passes
-every check, the row stays in `signoff/pending` and the block is not closed.
-The figures below come from the run that the last column names. The RTL is
-frozen at `a69b075`.
+Release 1.0 is commit `46b13f1` (release note *Release 1.0*). One `make
+signoff THREADS=8 RECORD=--record` from a clean checkout of it, with an empty
+build folder, gives SIGNOFF PASS at `pcl_lane` and at `pcl_top` in all four
+modes, and flat timing, IR of both levels, the scan shift, reset, isolation
+and MBIST simulations and every other project check pass on its netlists
+(run record *Closing run, fourth attempt*). The same checkout gives SIGNOFF
+PASS under `--release` at both levels, and `make handoff` collected the
+hand-off set from those runs. `signoff/pending` is empty. The figures below
+come from that run. The RTL is frozen at `a69b075`.
 
 ## Targets and measured results
 
@@ -34,56 +31,55 @@ abstract, typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | d5d3728 |
-| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | d5d3728 |
-| setup, `pcl_lane` | slack >= 0 | +27.9 ps | d5d3728 |
-| hold, `pcl_lane` | slack >= 0 | +10.4 ps | d5d3728 |
-| setup, `pcl_top` | slack >= 0 | +34.9 ps | d5d3728 |
-| hold, `pcl_top` | slack >= 0 | +9.4 ps | d5d3728 |
-| slew, `pcl_top` | Liberty's 0.32 ns | no miss (sign-off's electrical check) | d5d3728 |
-| flat timing, top with four lane netlists | slack >= 0 | +30.8 ps setup, +5.4 ps hold | d5d3728 |
-| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | d5d3728 |
-| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | d5d3728 |
-| channels between lanes | at most 10 um, no cells | 8.64 um | d5d3728 |
-| SLVT share | at most 28% of instances | 0% | d5d3728 |
-| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | d5d3728 |
-| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | d5d3728 |
-| lane instances | estimate 26,000 | 24,206 at synthesis with scan | d5d3728 |
-| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | d5d3728 |
-| power on the workload, block | none | 127.2 mW at TT, 126.1 mW at SS (estimates) | d5d3728 |
-| isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | d5d3728 |
-| UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | d5d3728 |
-| top views against flat timing | at most 10 ps optimistic | 3.2 ps (APB outputs, SS hold), views of `46b13f1` written from the databases of `d5d3728`; 19.1 ps with the views of `d5d3728` | 46b13f1 |
-| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | d5d3728 |
-| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | d5d3728 |
-| no unknown control output after reset | four-state netlist run | pass at both levels | d5d3728 |
-| mutants, lane | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | d5d3728 |
-| coverage, lane | 90% of lines and branches | 100%, 100% | d5d3728 |
+| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | 46b13f1 |
+| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | 46b13f1 |
+| setup, `pcl_lane` | slack >= 0 | +27.9 ps | 46b13f1 |
+| hold, `pcl_lane` | slack >= 0 | +10.4 ps | 46b13f1 |
+| setup, `pcl_top` | slack >= 0 | +34.9 ps | 46b13f1 |
+| hold, `pcl_top` | slack >= 0 | +9.4 ps | 46b13f1 |
+| slew, `pcl_top` | Liberty's 0.32 ns | no miss (sign-off's electrical check) | 46b13f1 |
+| flat timing, top with four lane netlists | slack >= 0 | +30.8 ps setup, +5.4 ps hold | 46b13f1 |
+| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | 46b13f1 |
+| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | 46b13f1 |
+| channels between lanes | at most 10 um, no cells | 8.64 um | 46b13f1 |
+| SLVT share | at most 28% of instances | 0% | 46b13f1 |
+| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | 46b13f1 |
+| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | 46b13f1 |
+| lane instances | estimate 26,000 | 24,206 at synthesis with scan | 46b13f1 |
+| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | 46b13f1 |
+| power on the workload, block | none | 127.2 mW at TT, 126.1 mW at SS (estimates) | 46b13f1 |
+| isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | 46b13f1 |
+| UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | 46b13f1 |
+| top views against flat timing | at most 10 ps optimistic | 3.2 ps (APB outputs, SS hold); outputs up to 57.0 ps pessimistic | 46b13f1 |
+| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | 46b13f1 |
+| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | 46b13f1 |
+| no unknown control output after reset | four-state netlist run | pass at both levels | 46b13f1 |
+| mutants, lane | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20) | 46b13f1 |
+| coverage, lane | 90% of lines and branches | 100%, 100% | 46b13f1 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface note, design review and integration notes
-  (`doc/`), the reference model, the RTL of both levels and the testbench.
+- Specification, interface note, design review, integration notes and the
+  release note (`doc/`), the reference model, the RTL of both levels and the
+  testbench.
 - Constraints for all four modes, the UPF, bump map and pin-order tables, and
   the Tcl flow from synthesis to GDS at both levels, ECO rounds included.
 - SIGNOFF PASS at `pcl_lane` and `pcl_top` in every mode from one clean
-  checkout (`d5d3728`), and at both levels also under `--release` on that
-  run's databases.
+  checkout of `46b13f1`, with and without `--release`.
 - Project checks on that run's netlists, each seen to fail on a deliberately
   broken input: flat timing, IR of both levels together, scan chain tracing,
   scan shift, reset, isolation and MBIST simulations, SLVT share, floorplan
-  figures, clock tree, exception endpoints and the UPF check.
-- The lane's abstract and Liberty, the top's abstract and Liberty, `make
-  handoff` with a generated manifest, and the power check at SS
+  figures, clock tree, exception endpoints, the UPF check and the comparison
+  of the top's views with flat timing.
+- The hand-off set of both levels with its generated manifest
+  (`runs/release-1.0-manifest.txt` is a copy), and the power check at SS
   (`signoff/power_ss/`).
 
 Open:
-- No clean-checkout run has yet passed every check: the fix of the top's
-  views (`46b13f1`) has passed its comparison only on the third attempt's
-  databases (`signoff/pending`, row `top_views`).
-- Release 1.0: the release run from a clean checkout of `46b13f1`, `make
-  handoff` from it and the release note.
+- Nothing is pending. The known limits of the release (SRAM figures as
+  estimates, no capture-mode timing or ATPG, the surviving lane mutant 101,
+  the pessimism of the top views' outputs) are listed in the release note.
 
 ## Using it
 
