@@ -259,19 +259,24 @@ Throughput
 ----------
 
 A lane accepts a header at most once in eight cycles. While every list fits in
-four words, and headers average two surviving matches or fewer, the block takes
-a header every 2 cycles with four lanes enabled and every 4 with lanes 0-1
-alone. Each list word beyond four stalls its lane for a cycle. More than two
-surviving matches a header on average fill the match link, and the block then
-back-pressures the header link. Candidates that the rule check drops cost no
-match-link cycle.
+four words, and every header has at most four candidates, no more than two in
+each bank, and at most two surviving matches, the block takes a header every
+2 cycles with four lanes enabled and every 4 with lanes 0-1 alone. Each list
+word beyond four stalls its lane for a cycle. The candidate limit comes from
+the two bank arbiters, which check two candidates a cycle. A run of headers
+with more than two surviving matches fills the match link's queues and
+back-pressures the header link, and the cycles lost are not made up by later
+headers with fewer. Candidates that the rule check drops cost no match-link
+cycle.
 
 APB registers
 -------------
 
-The APB port has no wait states for the registers marked pclk. Accesses to
-registers marked core, and table accesses, cross to core_clk and back and
-complete in 4 to 8 pclk cycles once the core side is out of reset.
+The APB port has no wait states for the registers marked pclk, except a
+transfer whose setup phase is in the first pclk cycle after ``presetn`` rises,
+which can take one wait state. Accesses to registers marked core, and table
+accesses, cross to core_clk and back and complete in 4 to 8 pclk cycles once
+the core side is out of reset.
 ``apb_paddr[1:0]`` is ignored. An access to an unmapped address, or a write to a
 read-only register, completes at once with ``apb_pslverr``. A write that the
 admission rules refuse completes with ``apb_pslverr`` and changes nothing.
@@ -361,7 +366,8 @@ admission rules refuse completes with ``apb_pslverr`` and changes nothing.
      -
      - [3:0] ``lane_idle`` of lane i as the top sees it (1 for an isolated
        lane), [11:8] lane i has a header in flight in the top's slot table,
-       [16] no header in flight anywhere and the rule check empty
+       [16] no header in flight anywhere and the rule check empty. Headers
+       waiting at the ingress do not count.
 
 Other bits read 0 and are ignored on write.
 
@@ -408,8 +414,11 @@ Admission rules
 ~~~~~~~~~~~~~~~
 
 The core side checks each access when it arrives. Clearing a bit of
-``LANE_ENABLE``, ``LANE_RESET`` or ``LANE_ISOLATE`` is always accepted. "Idle" is
-``lane_idle`` as the top sees it, and "under MBIST" is the lane's running bit.
+``LANE_ENABLE``, ``LANE_RESET`` or ``LANE_ISOLATE`` is always accepted. Setting
+a bit means writing 1 to a bit that reads 0. A write that leaves a bit
+unchanged is not checked for it. "Idle" is ``lane_idle`` as the top sees it,
+and "under MBIST" is the lane's running bit. "Isolated" is the lane's
+``LANE_ISOLATE`` bit, whatever ``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +463,10 @@ A lane's MBIST runs March C- over its eight SRAMs in parallel, and the top's
 over both rule banks. The start sets the running bit and clears done and
 failed. At the end the running bit clears, done sets, and failed is 1 if any
 read differed. Done and failed hold until the next start of that unit or a core
-reset. A lane MBIST takes 2,561 cycles from the lane's ``bist_start`` pulse,
-and the top MBIST under 22,000. MBIST overwrites every word of the tables it
-tests, and the tables must therefore be loaded again afterwards.
+reset. A lane's ``bist_done`` changes to 1 at the 2,561st rising edge after
+the edge that samples ``bist_start``, and the top MBIST takes under 22,000
+cycles. MBIST overwrites every word of the tables it tests, and the tables
+must therefore be loaded again afterwards.
 
 Resets
 ------
@@ -474,15 +484,15 @@ Resets
        ingress, dispatch, slot table, rule check, match output, control and
        MBIST status. After it, every lane is disabled, lanes 2-3 are in reset
        and isolated, and lanes 0-1 are out of reset. ``hdr_ready`` and
-       ``match_valid`` are 0 from the fourth cycle of the reset (the
-       synchroniser's delay) until at least the second cycle after it ends.
-       Table contents are kept.
+       ``match_valid`` are 0 at every rising edge of core_clk from the fourth
+       after ``core_rst_n`` falls (the synchroniser's delay) to the third
+       after it rises. Table contents are kept.
    * - ``presetn``
      - 4 pclk cycles
      - Clears the APB state and the request of the crossing. ``apb_pready``
-       and ``apb_pslverr`` are 0 from the third pclk cycle of the reset (the
-       synchroniser's delay) until the next answer. The hold registers keep
-       their values.
+       and ``apb_pslverr`` are 0 at every pclk rising edge from the fourth
+       after ``presetn`` falls (the synchroniser's delay) until the next
+       answer. The hold registers keep their values.
    * - lane reset
      - 16 core_clk cycles
      - ``LANE_RESET[i]`` or a core reset holds lane i in reset. The lane drops
@@ -565,12 +575,16 @@ flop, and every input goes to a flop through at most two gates.
        header and ahead of earlier headers' candidates.
    * - ``lane_idle``
      - out
-     - 1 when the lane holds no header (context table and output FIFO empty)
+     - 1 when the lane holds no header (context table and output FIFO
+       empty). It is 0 from the edge after the one that takes a header, and
+       1 again within three cycles after the last candidate or empty strobe
+       of the last header held.
    * - ``tbl_valid``, ``tbl_write``, ``tbl_ram[2:0]``, ``tbl_addr[7:0]``,
        ``tbl_wdata[63:0]``
      - in
      - table request, a one-cycle pulse on ``tbl_valid``. The top sends it only
-       while the lane is out of reset, disabled, idle and not under MBIST.
+       while the lane is out of reset (from the second rising edge at which
+       ``lane_rst_n`` is 1), disabled, idle and not under MBIST.
    * - ``tbl_rdata[63:0]``, ``tbl_done``
      - out
      - ``tbl_done`` is a one-cycle pulse 3 to 8 cycles after ``tbl_valid``.

@@ -161,8 +161,8 @@ side at four-word inputs.
 
 At one header every 2 cycles, the match link's one word a cycle keeps up
 with two survivors a header. The two bank arbiters take two candidates a cycle
-when they fall in different banks. Up to four candidates a header, split
-between the banks, therefore do not slow the block. The per-lane bank queues
+when they fall in different banks. Up to four candidates a header, at most
+two in each bank, therefore do not slow the block. The per-lane bank queues
 of four keep the arbiters supplied when one lane's next candidate is in the
 busy bank, and the rate returns to one header every 2 cycles after a stall of
 the match link.
@@ -173,13 +173,16 @@ Latency and slots
 Each lane has eight slots in the top's slot table and eight contexts. A slot is
 held from dispatch until the header's last candidate has been checked. At one
 header every 8 cycles, a slot must be freed within 63 cycles of dispatch
-(eight slots of 8 cycles, less the cycle that clears it). The lane takes 37 to
-40 cycles from its input to its first candidate and at most 5 more to send a
-four-candidate header, and the top about 10 from the lane's pins to the last
-verdict. In the bench's workload run the longest slot life is 57 cycles and
-the mean 46. An earlier top with a single survivor register for each lane,
-which could take a word only every other cycle, reached 69 cycles when a run
-of many-match headers fell on one lane, and that lane then missed its turn.
+(eight slots of 8 cycles, less the cycle that clears it). At K = 5, with
+four-word lists in every field and ``res_ready`` high, the lane takes at most
+35 cycles from the edge that takes a header to the edge that takes its first
+candidate, and fewer with shorter lists or a smaller K. It needs at most 5
+more to send a four-candidate header, and the top about 10 from the lane's
+pins to the last verdict. In the bench's workload run the longest slot life
+is 57 cycles and the mean 46. An earlier top with a single survivor
+register for each lane, which could take a word only every other cycle,
+reached 69 cycles when a run of many-match headers fell on one lane, and that
+lane then missed its turn.
 
 Memories
 --------
