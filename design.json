@@ -81,7 +81,8 @@
       "+test=min_resets +seed=3",
       "+test=min_resets +seed=8",
       "+test=refused",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=power_on"
     ]
   },
   "spec": "doc/spec.rst",

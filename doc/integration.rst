@@ -322,7 +322,9 @@ Resets
      - held by software, one bit a lane
 
 Both resets act synchronously inside, so both clocks must run while they are
-asserted. The two resets may be asserted and released in any order. An APB
+asserted. The two resets may be asserted and released in any order, except at
+power-on, where ``presetn`` must be asserted before ``core_rst_n`` is released
+because the pclk side runs from its power-on state until ``presetn`` acts. An APB
 access to a core register that arrives while ``core_rst_n`` is low waits with
 ``apb_pready`` low and is done after the reset. The interface note gives the
 outcome of a reset of one domain in each phase of an access.

@@ -276,7 +276,7 @@ The APB port has no wait states for the registers marked pclk, except a
 transfer whose setup phase is in the first pclk cycle after ``presetn`` rises,
 which can take one wait state. Accesses to registers marked core, and table
 accesses, cross to core_clk and back and complete in 4 to 8 pclk cycles once
-the core side is out of reset.
+the core side takes requests after a core reset (Resets).
 ``apb_paddr[1:0]`` is ignored. An access to an unmapped address, or a write to a
 read-only register, completes at once with ``apb_pslverr``. A write that the
 admission rules refuse completes with ``apb_pslverr`` and changes nothing.
@@ -486,7 +486,9 @@ Resets
        and isolated, and lanes 0-1 are out of reset. ``hdr_ready`` and
        ``match_valid`` are 0 at every rising edge of core_clk from the fourth
        after ``core_rst_n`` falls (the synchroniser's delay) to the third
-       after it rises. Table contents are kept.
+       after it rises. The core side takes no APB request before the 66th
+       rising edge of core_clk after ``core_rst_n`` rises, and an access that
+       arrives earlier waits for that edge. Table contents are kept.
    * - ``presetn``
      - 4 pclk cycles
      - Clears the APB state and the request of the crossing. ``apb_pready``
@@ -527,6 +529,11 @@ A reset of one domain alone, in each phase of a table or register access:
        the access is done once and its effect stands. The first core access
        after ``presetn`` waits until the acknowledge of the abandoned one has
        fallen, at most 4 pclk cycles.
+
+When both resets overlap, with ``presetn`` asserted before ``core_rst_n`` is
+released, an access that the core side had not done before ``core_rst_n`` was
+asserted is abandoned and never done. One that it had done keeps its effect
+and is not done again.
 
 Lane ports
 ----------

@@ -280,11 +280,20 @@ Minimum lengths:
   core reset from the lane reset register on. On power-up the board's rail
   ramp is longer and software holds the bit for that time.
 
-After a core reset the core side waits 15 cycles before it takes a request.
-By then the request of an access whose acknowledge the pclk side had already
-seen has fallen, so that access is not done a second time. An access that
-arrives just after a core reset can therefore take about two pclk cycles more
-than usual.
+After a core reset the core side counts 63 cycles behind the synchroniser
+before it takes a request, and so takes none before the 66th rising edge of
+core_clk after ``core_rst_n`` rises. By then two kinds of request have fallen:
+
+- the request of an access whose acknowledge the pclk side had already seen,
+  which would otherwise be done a second time;
+- a request that the pclk side raised from its power-on state, or kept from
+  before, while a ``presetn`` that fell before ``core_rst_n`` rose had not
+  yet acted. The pclk side clears it at the third pclk edge after ``presetn``
+  falls, at most 30 ns after ``core_rst_n`` rises, and the core side sees it
+  fall two cycles later.
+
+An access that arrives during a core reset or in the first 66 ns after it
+therefore waits for that edge, up to seven pclk cycles more than usual.
 
 What a reset of one domain alone does, in each phase of a crossing, is given
 in the Molokai-PCL interface note, Resets.

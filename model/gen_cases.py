@@ -971,6 +971,31 @@ def case_min_resets(rng, ids_per_word):
     return "min_resets", stream, expect, program, {6: probe, 7: spare}, summary
 
 
+def case_power_on(rng, ids_per_word):
+    table_set, classes = small_set(rng, ids_per_word)
+    table_set.fill()
+    tables = table_set.tables()
+    stream = Stream(rng, tag_base=700)
+    workload_headers(rng, table_set, classes, stream, 100)
+    stream.close_group()
+    expect, used, summary = expect_stream(tables, stream, ids_per_word)
+    program = new_program()
+    # reset values, after power-on and after every reset of the sweep
+    for address in (pm.REG_LANE_ENABLE, pm.REG_LANE_RESET, pm.REG_LANE_ISOLATE, pm.REG_BIST_STATUS):
+        program.read(address)
+    program.end()
+    boot(program, tables, used, enable=0x0)
+    program.end()
+    program.control.core_reset()
+    program.power_up_high_lanes()
+    program.write(pm.REG_LANE_ENABLE, 0xF, refused=False)
+    program.end()
+    final_status(program)
+    program.end()
+    spare = next(i for i in range(4093, 0, -1) if i not in tables.rules)
+    return "power_on", stream, expect, program, {7: spare}, summary
+
+
 def case_refused(rng, ids_per_word):
     table_set, classes = small_set(rng, ids_per_word)
     table_set.fill()
@@ -1438,6 +1463,7 @@ def main():
         lambda rng: case_min_resets(rng, k),
         lambda rng: case_refused(rng, k),
         lambda rng: case_mbist(rng, k),
+        lambda rng: case_power_on(rng, k),
     ]
     for seed, build in enumerate(builders, start=1):
         rng = random.Random(seed * 7919)

@@ -54,7 +54,7 @@ module pcl_tb;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -66,12 +66,17 @@ module pcl_tb;
     end
   end
 
-  // pclk starts at another phase of core_clk for each seed
+  // pclk starts at another phase of core_clk for each seed, and rises first
+  // at 4 ns in the power-on run
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
       pclk_phase = 0.3 + real'(seed % 9) + real'(seed % 7) * 0.1;
-    #(pclk_phase);
+    if ($test$plusargs("test=power_on")) begin
+      #4.0;
+      pclk = 1'b1;
+    end else
+      #(pclk_phase);
     forever begin
       #5.0;
       pclk = ~pclk;
@@ -476,6 +481,14 @@ module pcl_tb;
   bit      apb_started = 1'b0;
   bit      latency_relaxed = 1'b0;
   bit      after_preset = 1'b0;
+  realtime core_release_time = -1000.0;
+
+  // The core side takes no request until 66 cycles after core_rst_n rises
+  // (two for the synchroniser, 64 of hold-off), and an access that arrives
+  // meanwhile waits for that time on top of its own.
+  localparam int HOLDOFF_CYCLES = 66;
+
+  always @(posedge core_rst_n) core_release_time = $realtime;
 
   // RESET PULSES
   task automatic core_reset_pulse(int cycles);
@@ -536,6 +549,8 @@ module pcl_tb;
 
   initial begin
     int cycles;
+    int holdoff_wait;
+    realtime late;
     bit done;
     forever begin
       wait (apb_job != apb_job_done);
@@ -550,6 +565,8 @@ module pcl_tb;
       apb_paddr = job_address;
       apb_pwdata = job_write ? job_data : $urandom;
       apb_started = 1'b1;
+      late = core_release_time + real'(HOLDOFF_CYCLES) * core_period - $realtime;
+      holdoff_wait = late > 0.0 ? int'($ceil(late / 10.0)) : 0;
       @(posedge pclk);
       #(1.0);
       apb_penable = 1'b1;
@@ -589,11 +606,12 @@ module pcl_tb;
             fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, expected no wait state",
                            job_write ? "write" : "read", job_address, cycles));
         end else if (after_preset) begin
-          if (cycles > 12)
-            fail($sformatf("first APB access after presetn took %0d pclk cycles, at most 12 expected", cycles));
-        end else if (cycles < 4 || cycles > 8) begin
-          fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, 4 to 8 expected",
-                         job_write ? "write" : "read", job_address, cycles));
+          if (cycles > 12 + holdoff_wait)
+            fail($sformatf("first APB access after presetn took %0d pclk cycles, at most %0d expected", cycles,
+                           12 + holdoff_wait));
+        end else if (cycles < 4 || cycles > 8 + holdoff_wait) begin
+          fail($sformatf("APB %s of 0x%03h took %0d pclk cycles, 4 to %0d expected",
+                         job_write ? "write" : "read", job_address, cycles, 8 + holdoff_wait));
         end
       end
       if (!apb_aborted && crosses(job_write, job_address))
@@ -1302,6 +1320,166 @@ module pcl_tb;
     run_section(6);
   endtask
 
+  // POWER-ON SWEEP
+  // The scratch word of list table 3 and a spare rule entry are loaded
+  // before the sweep and must read back unchanged after every case.
+  localparam logic [63:0] SCRATCH_VALUE = 64'h5CA7_C40F_0000_0070;
+  localparam logic [63:0] RULE_VALUE = 64'h0000_0055_1234_5678;
+
+  // A request is left at the pclk side with its hold registers naming a
+  // core register or a table word. Its setup edge comes lead ns after
+  // core_rst_n falls, when the core side's reset synchroniser already
+  // holds the request synchroniser in reset, so the core side never sees it
+  // before the reset. presetn falls delay ns after core_rst_n (before it
+  // for a negative delay), and both resets keep their minimum lengths.
+  task automatic power_on_case(int target, real lead, int delay, int index, output bit raised,
+                               output bit started);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] unused;
+    logic [11:0] rule;
+    bit slverr;
+    bit read_error;
+    int errors_seen;
+    realtime setup_edge;
+    rule = 12'(param(7));
+    value = {25'h0, 7'(index), 32'h600D_0000 | 32'(index)};
+    case (target)
+      0: begin address = REG_LANE_RESET; data = 32'h0; end
+      1: begin address = REG_LANE_ISOLATE; data = 32'h0; end
+      2: begin address = REG_LANE_ENABLE; data = 32'h3; end
+      3: begin address = REG_BIST_START; data = 32'h1; end
+      4: begin address = REG_TBL_CMD; data = command({4'b0, SCRATCH_WORD}, SCRATCH_RAM, 4'h1, 1'b0, 1'b1); end
+      default: begin address = REG_TBL_CMD; data = command(rule, 3'd0, 4'h0, 1'b1, 1'b1); end
+    endcase
+    write_hold(value);
+
+    // The requester sees presetn at the pclk edges after the setup edge.
+    // Where presetn would end before the first of them, no transfer is
+    // started, because it would be taken up after presetn and done.
+    started = real'(delay) > lead - 30.0;
+    raised = real'(delay) > lead - 20.0;
+    @(posedge pclk);
+    setup_edge = $realtime + 60.0;
+    fork
+      if (started) begin
+        #(40.1);
+        fork
+          apb_transfer(1'b1, address, data, unused, slverr);
+          begin
+            wait (apb_started);
+            if ($realtime < setup_edge - 9.5 || $realtime > setup_edge - 8.5)
+              fail($sformatf("power-on case %0d: apb_psel rose at %0.1f ns, expected %0.1f", index,
+                             $realtime, setup_edge - 9.0));
+          end
+        join
+        if (!apb_aborted)
+          fail($sformatf("power-on case %0d: write 0x%03h = %08h completed across both resets (pslverr %b)",
+                         index, address, data, slverr));
+      end
+      begin
+        #(60.0 - lead);
+        core_rst_n = 1'b0;
+        #(16.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(60.0 - lead + real'(delay));
+        presetn = 1'b0;
+        #(40.0);
+        presetn = 1'b1;
+      end
+    join
+
+    // reset values, and the word that the request named
+    errors_seen = errors;
+    run_section(0);
+    if (errors != errors_seen)
+      $display("power-on case %0d: lead %0.1f ns, presetn %0d ns after core_rst_n, write 0x%03h = %08h",
+               index, lead, delay, address, data);
+    if (target == 4) begin
+      read_table(SCRATCH_RAM, SCRATCH_WORD, 4'h1, word, read_error);
+      if (read_error || word !== SCRATCH_VALUE) begin
+        fail($sformatf("power-on case %0d (lead %0.1f ns, presetn %0d ns after core_rst_n): lane 0 scratch word %016h, pslverr %b, expected %016h",
+                       index, lead, delay, word, read_error, SCRATCH_VALUE));
+        write_hold(SCRATCH_VALUE);
+        apb_write(REG_TBL_CMD, command({4'b0, SCRATCH_WORD}, SCRATCH_RAM, 4'h1, 1'b0, 1'b1), 1'b0);
+      end
+    end
+    if (target == 5) begin
+      apb_transfer(1'b1, REG_TBL_CMD, command(rule, 3'd0, 4'h0, 1'b1, 1'b0), unused, slverr);
+      apb_read(REG_TBL_RDATA_LO, low);
+      apb_read(REG_TBL_RDATA_HI, high);
+      if (slverr || {high, low} !== RULE_VALUE) begin
+        fail($sformatf("power-on case %0d (lead %0.1f ns, presetn %0d ns after core_rst_n): rule %0d reads %016h, pslverr %b, expected %016h",
+                       index, lead, delay, rule, {high, low}, slverr, RULE_VALUE));
+        write_hold(RULE_VALUE);
+        apb_write(REG_TBL_CMD, command(rule, 3'd0, 4'h0, 1'b1, 1'b1), 1'b0);
+      end
+    end
+  endtask
+
+  task automatic test_power_on();
+    real leads [4] = '{4.2, 6.9, 9.6, 12.3};
+    int index;
+    int raised_count;
+    int started_count;
+    int core_first;
+    int preset_first;
+    bit raised;
+    bit started;
+
+    // the power-on of the run itself
+    latency_relaxed = 1'b1;
+    run_section(0);
+    latency_relaxed = 1'b0;
+
+    run_section(1);
+    write_hold(SCRATCH_VALUE);
+    apb_write(REG_TBL_CMD, command({4'b0, SCRATCH_WORD}, SCRATCH_RAM, 4'hF, 1'b0, 1'b1), 1'b0);
+    write_hold(RULE_VALUE);
+    apb_write(REG_TBL_CMD, command(12'(param(7)), 3'd0, 4'h0, 1'b1, 1'b1), 1'b0);
+
+    // core_rst_n first, presetn 0 to 16 ns later, then presetn first
+    index = 0;
+    raised_count = 0;
+    started_count = 0;
+    core_first = 0;
+    preset_first = 0;
+    latency_relaxed = 1'b1;
+    for (int delay = 0; delay <= 16; delay++)
+      for (int phase = 0; phase < 4; phase++) begin
+        power_on_case(index % 6, leads[phase], delay, index, raised, started);
+        raised_count += int'(raised);
+        started_count += int'(started);
+        core_first++;
+        index++;
+      end
+    for (int delay = -1; delay >= -39; delay--) begin
+      power_on_case(index % 6, leads[(-delay) % 4], delay, index, raised, started);
+      raised_count += int'(raised);
+      started_count += int'(started);
+      preset_first++;
+      index++;
+    end
+    latency_relaxed = 1'b0;
+    $display("power-on sweep: %0d cases, %0d with core_rst_n first (presetn 0 to 16 ns later, 4 phases to pclk), %0d with presetn first (core_rst_n 1 to 39 ns later)",
+             index, core_first, preset_first);
+    $display("power-on sweep: request raised at the pclk side in %0d cases, transfer begun in presetn with no request in %0d, resets alone in %0d",
+             raised_count, started_count - raised_count, index - started_count);
+
+    // traffic on the tables loaded before the sweep
+    run_section(2);
+    send_group(0);
+    wait_sent();
+    wait_drain();
+    run_section(3);
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -1323,19 +1501,30 @@ module pcl_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    scoreboard_clear();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    presetn = test_name == "power_on";
+    scoreboard_clear();
     case_dir = {"tests/cases/", test_name};
     load_case();
 
-    // both resets from time 0, long enough for every synchroniser
-    repeat (6) @(posedge pclk);
-    #(0.5);
-    presetn = 1'b1;
-    repeat (20) @(posedge core_clk);
-    #(drive_delay);
-    core_rst_n = 1'b1;
+    if (test_name == "power_on") begin
+      // core_rst_n from time 0 and presetn from 8.8 ns, each at its minimum
+      #(8.8);
+      presetn = 1'b0;
+      #(7.2);
+      core_rst_n = 1'b1;
+      #(32.8);
+      presetn = 1'b1;
+    end else begin
+      // both resets from time 0, long enough for every synchroniser
+      repeat (6) @(posedge pclk);
+      #(0.5);
+      presetn = 1'b1;
+      repeat (20) @(posedge core_clk);
+      #(drive_delay);
+      core_rst_n = 1'b1;
+    end
     repeat (4) @(posedge core_clk);
     armed = 1'b1;
     start = core_cycle;
@@ -1351,6 +1540,7 @@ module pcl_tb;
       "min_resets": test_min_resets();
       "refused": test_refused();
       "mbist": test_mbist();
+      "power_on": test_power_on();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -6,6 +6,7 @@ module reset_x_tb;
   localparam integer APB_RESET_CYCLES = 4;
   localparam integer CORE_CHECK_CYCLES = 300;
   localparam integer APB_CHECK_CYCLES = 30;
+  localparam real APB_RESET_DELAY = 8.8;   // ns from the fall of core_rst_n
 
   // CLOCKS
   reg core_clk = 1'b0;
@@ -14,7 +15,7 @@ module reset_x_tb;
   always #0.5 core_clk = ~core_clk;
 
   initial begin
-    #2.3;
+    #4.0 pclk = 1'b1;
     forever #5.0 pclk = ~pclk;
   end
 
@@ -116,7 +117,7 @@ module reset_x_tb;
   end
 `else
   reg  core_rst_n = 1'b0;
-  reg  presetn = 1'b0;
+  reg  presetn = 1'b1;
   wire hdr_ready;
   wire match_valid;
   wire apb_pready;
@@ -148,15 +149,16 @@ module reset_x_tb;
   );
 
   // RESETS
-  // Both start at time 0 and last exactly their minimum length.
+  // core_rst_n falls at time 0 and presetn 8.8 ns later, so the pclk side
+  // runs from its unknown state while the core side is already in reset.
+  // Each lasts exactly its minimum length from its own fall.
   initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-    #0.2 core_rst_n = 1'b1;
+    #(CORE_RESET_CYCLES * 1.0) core_rst_n = 1'b1;
   end
 
   initial begin
-    repeat (APB_RESET_CYCLES) @(posedge pclk);
-    #1.0 presetn = 1'b1;
+    #(APB_RESET_DELAY) presetn = 1'b0;
+    #(APB_RESET_CYCLES * 10.0) presetn = 1'b1;
   end
 
   task check_port(input value, input [8*12-1:0] name, input integer cycle, input [8*10-1:0] clock);
@@ -182,6 +184,7 @@ module reset_x_tb;
 
   initial begin : apb_side
     integer cycle;
+    wait (presetn === 1'b0);
     wait (presetn === 1'b1);
     for (cycle = 1; cycle <= APB_CHECK_CYCLES; cycle = cycle + 1) begin
       @(posedge pclk);
@@ -191,7 +194,7 @@ module reset_x_tb;
   end
 
   initial begin
-    #(APB_RESET_CYCLES * 10.0 + APB_CHECK_CYCLES * 10.0 + 20.0);
+    #(APB_RESET_DELAY + APB_RESET_CYCLES * 10.0 + APB_CHECK_CYCLES * 10.0 + 20.0);
     if (errors == 0)
       $display("RESET X PASS core_rst_n %0d core_clk cycles and presetn %0d pclk cycles, hdr_ready and match_valid known in %0d core_clk cycles after, apb_pready and apb_pslverr in %0d pclk cycles after",
                CORE_RESET_CYCLES, APB_RESET_CYCLES, CORE_CHECK_CYCLES, APB_CHECK_CYCLES);

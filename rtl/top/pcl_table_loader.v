@@ -44,7 +44,7 @@ module pcl_table_loader (
   localparam [2:0] DONE = 3'd5;
 
   reg  [2:0]  state;
-  reg  [3:0]  holdoff;
+  reg  [5:0]  holdoff;
   reg         ack_q;
   reg  [3:0]  tbl_valid_q;
   reg  [3:0]  pending;
@@ -82,19 +82,20 @@ module pcl_table_loader (
   );
 
   // HOLD-OFF AFTER RESET
-  // A core reset clears the acknowledge even when pclk has already seen it,
-  // and pclk then withdraws the request up to 23 ns later. Requests are taken
-  // only from the 16th cycle after the reset, so that such a request is not
-  // carried out a second time.
+  // Requests are taken only from the 64th cycle after the reset. By then a
+  // request that pclk withdraws has fallen here: one whose acknowledge the
+  // reset cleared, and one that the pclk side raised from its power-on state
+  // before a presetn that fell during core_rst_n had acted (up to 33 ns after
+  // core_rst_n rises).
   always @(posedge clk) begin
     if (reset) begin
-      holdoff <= 4'd0;
-    end else if (holdoff != 4'hf) begin
-      holdoff <= holdoff + 4'd1;
+      holdoff <= 6'd0;
+    end else if (holdoff != 6'h3f) begin
+      holdoff <= holdoff + 6'd1;
     end
   end
 
-  assign start = (state == IDLE) & req_sync & (holdoff == 4'hf);
+  assign start = (state == IDLE) & req_sync & (holdoff == 6'h3f);
 
   // COPY OF THE REQUEST
   pcl_clock_gate u_copy_gate (
