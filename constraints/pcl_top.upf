@@ -32,3 +32,11 @@ set_isolation iso_lane3 -domain PD_LANE_SW -elements {u_lane3} -applies_to outpu
 set_isolation iso_lane3_idle -domain PD_LANE_SW -elements {u_lane3/lane_idle} -applies_to outputs \
   -clamp_value 1 -isolation_power_net VDD -isolation_ground_net VSS \
   -isolation_signal {lane_isolate[3]} -isolation_sense high -location parent
+
+# POWER STATES
+add_port_state VDD -state {ON 0.7}
+add_port_state VDD_SW -state {ON 0.7} -state {OFF off}
+add_port_state VSS -state {GND 0.0}
+create_pst pcl_top_pst -supplies {VDD VDD_SW VSS}
+add_pst_state ALL_ON -pst pcl_top_pst -state {ON ON GND}
+add_pst_state LANES_SW_OFF -pst pcl_top_pst -state {ON OFF GND}

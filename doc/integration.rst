@@ -393,6 +393,16 @@ isolation cells at the parent:
    * - ``iso_lane2_idle``, ``iso_lane3_idle``
      - ``lane_idle``
      - 1 while the same signal is high, cells on VDD
+   * - port states
+     - ``VDD``, ``VDD_SW``, ``VSS``
+     - ``VDD`` ``ON`` (0.7 V), ``VDD_SW`` ``ON`` (0.7 V) and ``OFF``,
+       ``VSS`` ``GND`` (0 V)
+   * - ``pcl_top_pst``, state ``ALL_ON``
+     - both domains on
+     - ``VDD`` ``ON``, ``VDD_SW`` ``ON``, ``VSS`` ``GND``
+   * - ``pcl_top_pst``, state ``LANES_SW_OFF``
+     - ``PD_LANE_SW`` off, ``PD_TOP`` on
+     - ``VDD`` ``ON``, ``VDD_SW`` ``OFF``, ``VSS`` ``GND``
 
 The clamps are in the netlist, so a chip tool must not insert isolation cells
 for these strategies. The UPF has no power switch, because the board switches
@@ -406,6 +416,9 @@ that:
   value while its isolation signal is high
 - each clamp enable comes from its lane's isolation register with
   ``test_mode`` at 0
+- the power state table has a state with both domains on and one with
+  ``PD_LANE_SW`` off while ``PD_TOP`` is on, and VDD, which feeds the clamps,
+  is on in every state
 
 ``test_mode`` opens every clamp whatever the isolation bits, so both rails
 must be on in scan test.

@@ -51,7 +51,12 @@ set command_options {
   set_isolation {-domain required -elements required -applies_to required -clamp_value required
     -isolation_power_net required -isolation_ground_net required -isolation_signal required
     -isolation_sense required -location required}
+  add_port_state {-state required}
+  create_pst {-supplies required}
+  add_pst_state {-pst required -state required}
 }
+# A port takes each of its states in a -state option of its own.
+set repeated_options {{add_port_state -state}}
 set upf_rows {}
 
 proc upf_command {command args} {
@@ -62,6 +67,10 @@ proc upf_command {command args} {
   set options [dict create]
   foreach {option value} [lrange $args 1 end] {
     if {![dict exists $allowed $option]} { error "$command $name: option $option is not read by this check" }
+    if {[list $command $option] in $::repeated_options} {
+      dict lappend options $option $value
+      continue
+    }
     if {[dict exists $options $option]} { error "$command $name: $option given twice" }
     dict set options $option $value
   }
@@ -93,7 +102,7 @@ interp delete $reader
 proc rows {command} {
   lmap row $::upf_rows { if {[lindex $row 0] ne $command} continue; set row }
 }
-foreach command {create_supply_net create_power_domain set_isolation} {
+foreach command {create_supply_net create_power_domain set_isolation add_port_state create_pst add_pst_state} {
   set seen {}
   foreach row [rows $command] {
     if {[lindex $row 1] in $seen} { stop parse "line [lindex $row 3]: $command [lindex $row 1] given twice" }
@@ -560,6 +569,96 @@ dict for {key strategy} $strategies {
   }
 }
 
+# POWER STATES
+# Each supply port's states are a voltage or off. Every row of the power state table names one state
+# of each of its supplies. The parent domain's supply and every isolation supply must be on in each
+# row, and the table must have a row with every domain on and, for each domain on another supply, a
+# row with that domain off while the parent domain is on.
+set port_states [dict create]
+foreach row [rows add_port_state] {
+  lassign $row - port options line
+  if {$port ni $supply_ports} { fail names "line $line: add_port_state names $port, which is no supply port"; continue }
+  foreach state [dict get $options -state] {
+    if {[llength $state] != 2} { stop parse "line $line: state {$state} of $port: only a name and one voltage or off are read by this check" }
+    lassign $state state_name value
+    if {$value ne "off" && ![string is double -strict $value]} { stop parse "line $line: state $state_name of $port is neither a voltage nor off" }
+    if {[dict exists $port_states $port $state_name]} { fail states "line $line: state $state_name of $port is given twice"; continue }
+    dict set port_states $port $state_name $value
+  }
+}
+set port_net [dict create]
+foreach row [rows connect_supply_net] {
+  foreach port [dict get [lindex $row 2] -ports] {
+    if {$port in $supply_ports} { dict set port_net $port [lindex $row 1] }
+  }
+}
+foreach port $supply_ports {
+  if {![dict exists $port_states $port]} { fail states "supply port $port has no add_port_state" }
+}
+
+set tables [lmap row [rows create_pst] { lindex $row 1 }]
+if {[llength $tables] != 1} { fail states "the UPF creates [llength $tables] power state tables, where this check reads one" }
+set table_supplies {}
+set table_rows {}
+foreach row [rows create_pst] {
+  lassign $row - table options line
+  set table_supplies [dict get $options -supplies]
+  foreach port $table_supplies {
+    if {![dict exists $port_states $port]} { fail states "line $line: $table names $port, which has no port states" }
+  }
+  foreach supply [dict keys $port_net] {
+    if {$supply ni $table_supplies} { fail states "line $line: $table leaves out supply port $supply" }
+  }
+}
+foreach row [rows add_pst_state] {
+  lassign $row - state_name options line
+  if {[dict get $options -pst] ni $tables} { fail names "line $line: $state_name names table [dict get $options -pst], which is not created"; continue }
+  set values [dict get $options -state]
+  if {[llength $values] != [llength $table_supplies]} {
+    fail states "line $line: $state_name gives [llength $values] states for [llength $table_supplies] supplies"
+    continue
+  }
+  set on_nets [dict create]
+  foreach port $table_supplies value $values {
+    if {![dict exists $port_states $port $value]} { fail states "line $line: $state_name gives $port the state $value, which add_port_state does not define"; continue }
+    if {[dict exists $port_net $port]} { dict set on_nets [dict get $port_net $port] [expr {[dict get $port_states $port $value] ne "off"}] }
+  }
+  lappend table_rows [list $state_name $on_nets $line]
+}
+
+set row_words {}
+set table_off [dict create]
+set all_on 0
+foreach table_row $table_rows {
+  lassign $table_row state_name on_nets line
+  set off_domains {}
+  dict for {domain supplies} $domain_supply {
+    foreach net $supplies {
+      if {![dict exists $on_nets $net]} { fail states "line $line: $state_name gives no state to $net of $domain"; continue }
+      if {![dict get $on_nets $net] && $domain ni $off_domains} { lappend off_domains $domain }
+    }
+  }
+  if {$parent_domain in $off_domains} { fail states "line $line: $state_name has $parent_domain off" }
+  foreach row [rows set_isolation] {
+    set supply [dict get [lindex $row 2] -isolation_power_net]
+    if {[dict exists $on_nets $supply] && ![dict get $on_nets $supply]} {
+      fail states "line $line: $state_name has the isolation supply $supply of [lindex $row 1] off"
+    }
+  }
+  if {![llength $off_domains]} { set all_on 1 }
+  lappend row_words [format "%s %s" $state_name [expr {[llength $off_domains] ? "[join $off_domains /] off" : "all on"}]]
+  dict set table_off $state_name $off_domains
+}
+if {!$all_on} { fail states "no power state has every domain on" }
+foreach {inst_name domain} $domain_of {
+  if {[lindex [dict get $domain_supply $domain] 0] eq $parent_power} continue
+  set found 0
+  foreach table_row $table_rows {
+    if {[dict get $table_off [lindex $table_row 0]] eq [list $domain]} { set found 1 }
+  }
+  if {!$found} { fail states "no power state has $domain off while $parent_domain is on" }
+}
+
 # VERDICT
 if {[dict size $failures]} {
   set total [tcl::mathop::+ {*}[dict values $failures]]
@@ -570,6 +669,7 @@ if {!$clamped} { stop clamp "no lane output reaches a clamp" }
 set domain_words [lmap {domain count} $domain_counts {
   format "%s %d instances on %s" $domain $count [join [dict get $domain_supply $domain] /]
 }]
-puts [format "upf_check: PASS %s; %d supply connections; %d clamps (%s) on %s, enables from %s, %d to %d cells in each enable cone; %d outputs unconnected" \
+puts [format "upf_check: PASS %s; %d supply connections; %d clamps (%s) on %s, enables from %s, %d to %d cells in each enable cone; %d outputs unconnected; power states %s" \
   [join $domain_words ", "] $connections $clamped [join [lmap {master count} $clamp_cells { format "%d %s" $count $master }] ", "] \
-  $parent_power [join [lsort [dict keys $registers]] ", "] [tcl::mathfunc::min {*}$cone_sizes] [tcl::mathfunc::max {*}$cone_sizes] $open]
+  $parent_power [join [lsort [dict keys $registers]] ", "] [tcl::mathfunc::min {*}$cone_sizes] [tcl::mathfunc::max {*}$cone_sizes] $open \
+  [join $row_words ", "]]
