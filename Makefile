@@ -545,7 +545,8 @@ upf-check:
 	  grep -q "^upf_check: PASS" $(CHECKS_OUT)/upf_check.log && exit $$status; exit 1
 
 # Spoiled UPF texts and database edits: a domain on the wrong lane, a lane pin on the wrong rail, a
-# clamp bypassed, on the switched rail or with the wrong value, a crossed enable, an unknown signal.
+# clamp bypassed, on the switched rail or with the wrong value, a crossed enable, an unknown signal,
+# a power state table without VDD_SW off or with VDD off.
 # Each case must add a FAIL line on the item that its first line names, one that the unspoiled
 # database does not give, so that the cases still prove something while the database fails.
 UPF_CHECK_CASES = $(wildcard tests/cases/upf_*.tcl)

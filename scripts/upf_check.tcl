@@ -650,7 +650,7 @@ foreach table_row $table_rows {
   dict set table_off $state_name $off_domains
 }
 if {!$all_on} { fail states "no power state has every domain on" }
-foreach {inst_name domain} $domain_of {
+foreach domain [lsort -unique [dict values $domain_of]] {
   if {[lindex [dict get $domain_supply $domain] 0] eq $parent_power} continue
   set found 0
   foreach table_row $table_rows {
