@@ -297,3 +297,47 @@ project check for F5.
      - ``make top-views-check`` on the third attempt's databases with the
        views of 46b13f1 (worst row 3.2 ps optimistic, PASS); closing run,
        ``make top-views-check``
+
+Findings after release 1.0
+--------------------------
+
+Two faults of release 1.0 were shown after it, each with a failing case. Both
+are fixed in the RTL or the UPF and covered as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Power-on from a random state, with ``core_rst_n`` falling first and
+       ``presetn`` 8.8 ns later, both at their minimum lengths. The pclk
+       side's busy flop comes up 1 and raises a request before presetn's
+       synchroniser acts, and holds it until the third pclk edge after
+       ``presetn`` falls. The core side leaves its reset, counts its 15-cycle
+       hold-off and carries out that request with unreset hold registers:
+       LANE_RESET reads 0, where 0xC is expected. A write left pending at the
+       pclk side across both resets is carried out the same way, from
+       ``presetn`` 3 ns behind ``core_rst_n`` on (a core register, a lane
+       table word or a rule entry).
+     - serious
+     - The core side takes no request before the 66th core_clk edge after
+       ``core_rst_n`` rises (a hold-off of 63 cycles), which outlasts the
+       clearing of such a request for any ``presetn`` asserted before
+       ``core_rst_n`` is released. The integration notes require that order
+       at power-on.
+     - ``power_on`` (fails without the fix), ``reset-x-sim`` in the same
+       power-on order
+   * - P2
+     - A low-power checker or UPF-aware simulator given ``pcl_top.upf`` finds
+       no state in which ``PD_LANE_SW`` is off, so it cannot show that the
+       clamps cover every output of ``u_lane2`` and ``u_lane3``.
+     - minor
+     - Port states for the three supplies and a power state table with
+       ``ALL_ON`` and ``LANES_SW_OFF`` (VDD on, VDD_SW off).
+     - ``make upf-check``, which fails on a table without the off state and
+       on one with VDD off

@@ -14,14 +14,19 @@ macros. Lanes 2-3 sit on the switched rail VDD_SW.
 ## Status
 
 Release 1.0 is commit `46b13f1` (release note *Release 1.0*). One `make
-signoff THREADS=8 RECORD=--record` from a clean checkout of it, with an empty
-build folder, gives SIGNOFF PASS at `pcl_lane` and at `pcl_top` in all four
-modes, and flat timing, IR of both levels, the scan shift, reset, isolation
-and MBIST simulations and every other project check pass on its netlists
-(run record *Closing run, fourth attempt*). The same checkout gives SIGNOFF
-PASS under `--release` at both levels, and `make handoff` collected the
-hand-off set from those runs. `signoff/pending` is empty. The figures below
-come from that run. The RTL is frozen at `a69b075`.
+signoff THREADS=8 RECORD=--record` from a clean checkout of it gave SIGNOFF
+PASS at `pcl_lane` and at `pcl_top` in all four modes, with every project
+check passing (run record *Closing run, fourth attempt*). The figures below
+come from that run.
+
+Two faults of release 1.0 are mended since (design review, P1 and P2). The
+core side of the APB crossing now waits 64 cycles after its reset before it
+takes a request (`7d1c0ca`), so that a request raised by the pclk side from
+its power-on state is never carried out, and the UPF has supply states and a
+power state table (`df9de22`). The testbench run `power_on` fails on release
+1.0 and passes on the mended RTL. The RTL last changed at `7d1c0ca`. The
+layout and sign-off of the mended design are open: its closing run (commit
+`b69f6af`) had not ended when this was written.
 
 ## Targets and measured results
 
@@ -77,9 +82,12 @@ Closed:
   (`signoff/power_ss/`).
 
 Open:
-- Nothing is pending. The known limits of the release (SRAM figures as
-  estimates, no capture-mode timing or ATPG, the surviving lane mutant 101,
-  the pessimism of the top views' outputs) are listed in the release note.
+- Layout, sign-off at both levels and the project checks of the mended
+  design (`b69f6af`). Until they pass, release 1.0 stands with the power-on
+  fault P1 and the UPF without power states (P2).
+- The known limits of release 1.0 (SRAM figures as estimates, no
+  capture-mode timing or ATPG, the surviving lane mutant 101, the pessimism
+  of the top views' outputs) are listed in its release note.
 
 ## Using it
 
