@@ -107,3 +107,9 @@ Known limits
   nor proved equivalent (run record *Lane mutant 101*). The lane's mutant
   score (93.3%, and 85.0% in control) still passes its limits.
 - The Makefile has no lock against two ``make`` runs in one build folder.
+- Two faults were found after this release (design review, P1 and P2). With
+  ``core_rst_n`` first and ``presetn`` 3 to 16 ns later at power-on, a
+  request that the pclk side raises from its power-on state can be carried
+  out, which writes a core register or a table word. The UPF has no supply
+  states or power state table. Both are fixed in 7d1c0ca and df9de22, whose
+  layout and sign-off are not part of this release.

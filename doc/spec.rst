@@ -295,8 +295,8 @@ core_clk after ``core_rst_n`` rises. By then two kinds of request have fallen:
 An access that arrives during a core reset or in the first 66 ns after it
 therefore waits for that edge, up to seven pclk cycles more than usual.
 
-What a reset of one domain alone does, in each phase of a crossing, is given
-in the Molokai-PCL interface note, Resets.
+What a reset of one domain alone does in each phase of a crossing, and what
+two overlapping resets do, is given in the Molokai-PCL interface note, Resets.
 
 Modes
 -----

@@ -210,6 +210,28 @@ placed instances without taps and fillers.
      - 857 (ECO router, spacing rule of the clock nets only; sign-off DRC PASS)
      - 31,689
      - :doc:`closure-fourth`
+   * - closing run of the power-on fix
+     - pcl_lane
+     - b69f6af
+     - whole sign-off run (recorded), PASS; also PASS under ``--release``
+     - +27.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 31,246
+     - :doc:`closure-power-on`
+   * - closing run of the power-on fix
+     - pcl_top
+     - b69f6af
+     - ECO stage, round 1 (run not ended)
+     - +33.3 (ECO round 1)
+     - 0
+     - -0.4 (ECO round 1)
+     - 0
+     - 0 (detailed route)
+     - not counted
+     - :doc:`closure-power-on`
 
 Bench and sign-off runs that decided something:
 
@@ -237,3 +259,7 @@ Bench and sign-off runs that decided something:
 - :doc:`closure-fourth`: the fourth attempt, the first clean-checkout run in
   which both levels and every project check passed, and the release 1.0 runs
   and hand-off from the same checkout.
+- :doc:`closure-power-on`: the design with the power-on hold-off and the
+  UPF's power states, built again. The lane passed sign-off with and without
+  ``--release``; the top had not reached sign-off when the record was
+  written.

@@ -25,8 +25,10 @@ takes a request (`7d1c0ca`), so that a request raised by the pclk side from
 its power-on state is never carried out, and the UPF has supply states and a
 power state table (`df9de22`). The testbench run `power_on` fails on release
 1.0 and passes on the mended RTL. The RTL last changed at `7d1c0ca`. The
-layout and sign-off of the mended design are open: its closing run (commit
-`b69f6af`) had not ended when this was written.
+closing run of the mended design (commit `b69f6af`, run record *Closing run
+of the power-on fix*) gave SIGNOFF PASS at `pcl_lane`, with and without
+`--release`, and had reached the top's ECO stage when this was written. The
+top's sign-off and the project checks of the mended design are open.
 
 ## Targets and measured results
 
@@ -82,7 +84,7 @@ Closed:
   (`signoff/power_ss/`).
 
 Open:
-- Layout, sign-off at both levels and the project checks of the mended
+- The top's layout and sign-off, and the project checks, of the mended
   design (`b69f6af`). Until they pass, release 1.0 stands with the power-on
   fault P1 and the UPF without power states (P2).
 - The known limits of release 1.0 (SRAM figures as estimates, no
