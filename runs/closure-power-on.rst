@@ -61,10 +61,24 @@ global route. The ECO's first round reads::
    eco: round 1 extracted, setup 33.3 ps, hold -0.4 ps, 0 slew misses
    eco: round 1, 0 cells resized, 40 nets to route again
 
+Its router kept the 857 violations of the clock nets' spacing rule that the
+last two closing attempts also left (835 after the first optimization
+pass), and then stopped at 16:27 UTC on two pins without an access point::
+
+   [ERROR DRT-1231] Pin u_table_loader/reply_data_q\[57\]$_SDFF_PP0_/SE does not have access point
+   [ERROR DRT-1231] Pin g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_/SI does not have access point
+   eco: g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_/SI has no access point, attempt 1: 97 nets within 1.5 um of g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_ are routed again
+
+The retry reads only the last such pin from the log, so the nets around
+``reply_data_q[57]`` were not routed again in its first attempt. The router
+was still in that attempt at 17:15 UTC (3,969 violations at 90% of its first
+pass, 30 minutes in).
+
 What was not run
 ----------------
 
-When this record was written the top was in its ECO stage. The top's final
+When this record was written the top was in its ECO stage, and the session
+ended before the run could finish. The top's final
 database, GDS and views, its sign-off, the project checks on the final
 netlists, ``--release`` at the top, the power check at SS of the top and
 ``make handoff`` had not run. The testbench run ``power_on`` has run on the

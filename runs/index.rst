@@ -224,7 +224,7 @@ placed instances without taps and fillers.
    * - closing run of the power-on fix
      - pcl_top
      - b69f6af
-     - ECO stage, round 1 (run not ended)
+     - ECO stage, round 1, router retry after DRT-1231 (run not ended)
      - +33.3 (ECO round 1)
      - 0
      - -0.4 (ECO round 1)
