@@ -77,8 +77,8 @@ pass, 30 minutes in).
 What was not run
 ----------------
 
-When this record was written the top was in its ECO stage, and the session
-ended before the run could finish. The top's final
+When this record was written the top was in its ECO stage, with too little
+time left for the rest of the run. The top's final
 database, GDS and views, its sign-off, the project checks on the final
 netlists, ``--release`` at the top, the power check at SS of the top and
 ``make handoff`` had not run. The testbench run ``power_on`` has run on the
