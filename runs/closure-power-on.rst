@@ -8,7 +8,10 @@ was started at 10:38 UTC from a clean clone of 23a75eb with ``build/``
 empty. The clone was brought forward to df9de22 before the lane's stages
 ended and before any top stage had started, and to b69f6af before any
 project check had run. The files that the lane's stages read are the same in
-all three commits, and the top's stages started from df9de22.
+all three commits, and the top's stages started from df9de22. A later session
+started the same make in that clone again on 37e4661 and on 368ea57, which
+changed only the top's ECO script, so make ran the top's ECO stage and the
+stages after it again (below).
 
 The lane
 --------
@@ -69,18 +72,98 @@ pass), and then stopped at 16:27 UTC on two pins without an access point::
    [ERROR DRT-1231] Pin g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_/SI does not have access point
    eco: g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_/SI has no access point, attempt 1: 97 nets within 1.5 um of g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_ are routed again
 
-The retry reads only the last such pin from the log, so the nets around
-``reply_data_q[57]`` were not routed again in its first attempt. The router
-was still in that attempt at 17:15 UTC (3,969 violations at 90% of its first
-pass, 30 minutes in).
+The retry read only the last such pin from the log, so the nets around
+``reply_data_q[57]`` were not routed again in its first attempt. The run was
+stopped at the end of that session, in the retry's second pass.
+
+Second and third start of the top's ECO
+---------------------------------------
+
+The next session found the build folder as it was left. From 37e4661 the
+retry takes every pin that the log names, and the same make was started
+again. make's hashes kept every stage up to ``13_route.odb`` and ran the
+top's ECO stage again, beside the lane's sign-off (SIGNOFF PASS again, same
+figures). The round repeated the first start line for line and stopped on the
+same two pins at the start of its third pass, 78 minutes in::
+
+   [INFO DRT-0199]   Number of violations = 835.
+   [ERROR DRT-1231] Pin u_table_loader/reply_data_q\[57\]$_SDFF_PP0_/SE does not have access point
+   [ERROR DRT-1231] Pin g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_/SI does not have access point
+   eco: 2 pins have no access point, attempt 1: 232 nets within 1.5 um of g_result\[3\].u_retire/u_verdicts0/g_row\[3\].data\[12\]$_DFF_P_, u_table_loader/reply_data_q\[57\]$_SDFF_PP0_ are routed again
+
+In every closing run since the second, the incremental router on the routed
+top has kept the 857 spacing violations of the gated clock nets, stopped on
+DRT-1231, and after the retry run its remaining passes at 857 (38 of them in
+the third and fourth attempts). Each pass here took 37 minutes. The route
+stage, which routes from guides, ends with 0. We stopped the run two minutes
+into the retry. From 368ea57 each ECO round of the top takes the wires off
+every signal net and routes the whole die again on the round's guides, and
+the retry goes. The third start ran that on the same database::
+
+   eco: every signal net is routed again on the round's guides
+   [INFO DRT-0199]   Number of violations = 5285.
+   [INFO DRT-0199]   Number of violations = 596.
+   [INFO DRT-0199]   Number of violations = 383.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:06:14, elapsed time = 01:38:58, memory = 19676.59 (MB), peak = 22149.82 (MB)
+   eco: round 2 extracted, setup 48.9 ps, hold 9.3 ps, 0 slew misses
+
+The router ended with 0 violations in 1 h 39 min, with 282,560 um of wire
+(282,569 um after the route stage), and the second round's extraction ended
+the rounds. Setup reads 15.6 ps better than after the route stage, and hold
+reads 9.3 ps against the 10.1 ps that repair left on the first round's
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ECO, round 1 router
+     - incremental (first and second start)
+     - whole die again (third start)
+   * - violations after passes 0 to 3
+     - 857, 835, stopped by DRT-1231
+     - 5,285, 596, 383, 2, then 0
+   * - time to the end of routing
+     - not reached (78 min to the stop)
+     - 1 h 39 min
+   * - extracted after the round
+     - not reached
+     - setup +48.9 ps, hold +9.3 ps
+
+The top's final report agrees with the second round::
+
+   final: mode func, WNS 48.9 ps, TNS 0.0 ps, hold 9.3 ps
+
+The views, written one corner a session, take the data inputs at their
+driven slews::
+
+   top_input_slews: 193 data inputs at SS, slews 7.1 to 123.1 ps
+   top_abstract: core_clk reference register u_lane0/u_fetcher2/u_fifo/head_mask[3]$_DFFE_PP_/CLK at 508.7 to 531.5 ps, mean register arrival 520.1 ps
+   top_abstract: 374 setup checks raised for the derates and the reference register by 11.8 to 81.0 ps
+
+Sign-off of the top
+-------------------
+
+The recorded sign-off run started at 21:50 UTC, beside the project checks
+and the top's ``--release`` run (6 jobs, output in
+``build/signoff/release/pcl_top``). Gate-level simulation now has 24 items,
+as ``power_on`` joins the runs simulated on the netlists::
+
+   PASS  bench        16 of 16 items passed, 146 s
+   PASS  gatesim      24 of 24 items passed, 579 s
+   PASS  mutants      2 of 2 items passed, 1105 s
+   PASS  grid         9 of 9 items passed, 2573 s
+
+The scan shift and four-state reset checks passed on the final netlists::
+
+   scan_shift_sim: PASS top with four lanes, 8 chains, core_clk +0 and -300 and +300 ps against pclk (822 s)
+   reset_x_sim: PASS top, core_rst_n 16 core_clk cycles and presetn 4 pclk cycles, hdr_ready and match_valid known in 300 core_clk cycles after, apb_pready and apb_pslverr in 30 pclk cycles after in 37 s (58 s)
 
 What was not run
 ----------------
 
-When this record was written the top was in its ECO stage, with too little
-time left for the rest of the run. The top's final
-database, GDS and views, its sign-off, the project checks on the final
-netlists, ``--release`` at the top, the power check at SS of the top and
-``make handoff`` had not run. The testbench run ``power_on`` has run on the
-RTL only (bench, coverage and mutants in ``make ci``), not yet on the
-netlists that gatesim simulates from random starts.
+When this record was last committed, at 23:15 UTC, the top's sign-off, its
+``--release`` run and the project checks were still running (the top's views passed their comparison with flat timing, 24 rows). The top's
+verdict, the power check at SS of the top and ``make handoff`` were not yet
+known or not yet run.

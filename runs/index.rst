@@ -223,13 +223,13 @@ placed instances without taps and fillers.
      - :doc:`closure-power-on`
    * - closing run of the power-on fix
      - pcl_top
-     - b69f6af
-     - ECO stage, round 1, router retry after DRT-1231 (run not ended)
-     - +33.3 (ECO round 1)
+     - 368ea57
+     - final database, GDS and views; sign-off running when last committed
+     - +48.9 (flow)
      - 0
-     - -0.4 (ECO round 1)
+     - +9.3 (flow)
      - 0
-     - 0 (detailed route)
+     - 0 (ECO router)
      - not counted
      - :doc:`closure-power-on`
 

@@ -25,10 +25,11 @@ takes a request (`7d1c0ca`), so that a request raised by the pclk side from
 its power-on state is never carried out, and the UPF has supply states and a
 power state table (`df9de22`). The testbench run `power_on` fails on release
 1.0 and passes on the mended RTL. The RTL last changed at `7d1c0ca`. The
-closing run of the mended design (commit `b69f6af`, run record *Closing run
-of the power-on fix*) gave SIGNOFF PASS at `pcl_lane`, with and without
-`--release`, and had reached the top's ECO stage when this was written. The
-top's sign-off and the project checks of the mended design are open.
+closing run of the mended design (run record *Closing run of the power-on
+fix*) gave SIGNOFF PASS at `pcl_lane`, with and without `--release`. Its top
+routed with 0 violations once the ECO rounds routed the whole die again
+(`368ea57`), and the top's sign-off and project checks were running when this
+was written. Until they pass, the mended design is not signed off.
 
 ## Targets and measured results
 
