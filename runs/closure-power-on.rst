@@ -147,23 +147,77 @@ Sign-off of the top
 
 The recorded sign-off run started at 21:50 UTC, beside the project checks
 and the top's ``--release`` run (6 jobs, output in
-``build/signoff/release/pcl_top``). Gate-level simulation now has 24 items,
-as ``power_on`` joins the runs simulated on the netlists::
+``build/signoff/release/pcl_top``), and took 2 h 20 min::
 
-   PASS  bench        16 of 16 items passed, 146 s
    PASS  gatesim      24 of 24 items passed, 579 s
    PASS  mutants      2 of 2 items passed, 1105 s
-   PASS  grid         9 of 9 items passed, 2573 s
+   PASS  lvs          7 of 7 items passed, 3659 s
+   PASS  drc          3 of 3 items passed, 5106 s
+   PASS  slack        72 of 72 items passed, 5482 s
+   SIGNOFF PASS pcl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The scan shift and four-state reset checks passed on the final netlists::
+Gate-level simulation has 24 items, two more than in release 1.0, since
+``power_on`` joins the runs simulated on the netlists. Setup is +48.9 ps and
+hold +9.3 ps over every mode at SS and FF, with 4,363.5 um2 of cells (4,300.0
+in release 1.0), 282,560 um of wire and 127.3 mW on the workload at TT
+(estimate). The mutant draw caught 29 of 30 and 18 of 20 in control, with
+the survivors of the run record *First mutant runs*. ``--record`` wrote
+these figures into runs/signoff.csv. The power check at SS
+(``signoff/power_ss/pcl_top.toml``, ``--only power``) gives 126.2 mW.
 
+The ``--release`` run passed as well::
+
+   PASS  gatesim      24 of 24 items passed, 564 s
+   PASS  mutants      2 of 2 items passed, 870 s
+   PASS  drc          3 of 3 items passed, 6511 s
+   PASS  routing      6 of 6 items passed, 8515 s
+   SIGNOFF PASS pcl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks
+--------------
+
+``make signoff`` ended without error. Every project check passed::
+
+   flat_timing: PASS setup WNS 34.8 ps (func SS), hold WNS 9.3 ps (func FF), 8 sessions
+   ir_total: PASS VDD 1.41% at peak (1.06% top + 0.36% lane), 1.77% at 1.25 x peak; VDD_SW 1.37% at peak (1.01% top + 0.36% lane), 1.71% at 1.25 x peak; VSS 1.40% at peak (1.07% top + 0.33% lane), 1.75% at 1.25 x peak; limit 2.4% at peak, 3.0% at 1.25 x peak
    scan_shift_sim: PASS top with four lanes, 8 chains, core_clk +0 and -300 and +300 ps against pclk (822 s)
-   reset_x_sim: PASS top, core_rst_n 16 core_clk cycles and presetn 4 pclk cycles, hdr_ready and match_valid known in 300 core_clk cycles after, apb_pready and apb_pslverr in 30 pclk cycles after in 37 s (58 s)
+   isolation_sim: PASS lanes 2-3 at X, 196 clamp outputs known, 4815 top registers and every output equal to the shadow top, two_lanes traffic checked, 994 s (1029 s)
+   mbist_sim: PASS lanes 0-3 and both rule banks done, none failed, 34 SRAMs, 669 s (693 s)
+   clock_tree: PASS pclk skew up to 18.4 ps, core_clk skew up to 61.0 ps, 4 sessions
+   top_views: PASS table: 24 rows, every budget met and no view optimistic by more than 10.0 ps
+
+The reset, floorplan, chain (8 chains of 599 to 602 top flops and 16
+lock-up latches), SLVT (0%), exception and UPF (196 clamps, both power
+states) checks pass as well. The worst row of the views' table is 6.2 ps
+optimistic (match outputs, SS hold), and the outputs are up to 53.1 ps
+pessimistic (match outputs, SS setup). Flat setup (+34.8 ps) reads 14.1 ps below
+sign-off's figure with the lanes' views. Its worst path was not read. Flat
+hold equals sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (46b13f1)
+     - this run
+   * - top setup, sign-off
+     - +34.9 ps
+     - +48.9 ps
+   * - top hold, sign-off
+     - +9.4 ps
+     - +9.3 ps
+   * - flat timing
+     - +30.8 ps, +5.4 ps
+     - +34.8 ps, +9.3 ps
+   * - top power at TT and SS (estimates)
+     - 127.2 mW, 126.1 mW
+     - 127.3 mW, 126.2 mW
+   * - ECO router violations at the end
+     - 857
+     - 0
 
 What was not run
 ----------------
 
-When this record was last committed, at 23:15 UTC, the top's sign-off, its
-``--release`` run and the project checks were still running (the top's views passed their comparison with flat timing, 24 rows). The top's
-verdict, the power check at SS of the top and ``make handoff`` were not yet
-known or not yet run.
+The hand-off and the layout pictures follow from this build (release note,
+Release 1.1). No capture mode was timed or simulated, as in release 1.0.

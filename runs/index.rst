@@ -224,10 +224,10 @@ placed instances without taps and fillers.
    * - closing run of the power-on fix
      - pcl_top
      - 368ea57
-     - final database, GDS and views; sign-off running when last committed
-     - +48.9 (flow)
+     - whole sign-off run (recorded), PASS; every project check PASS; also PASS under ``--release``
+     - +48.9 (sign-off)
      - 0
-     - +9.3 (flow)
+     - +9.3 (sign-off)
      - 0
      - 0 (ECO router)
      - not counted

@@ -10,7 +10,7 @@ pcl_lane,excepted_endpoints,0
 pcl_lane,exceptions,5
 pcl_lane,hold_slack_ns,0.010369
 pcl_lane,period_ns,1
-pcl_lane,power_mw,28.5953
+pcl_lane,power_mw,28.5938
 pcl_lane,setup_slack_ns,0.027857
 pcl_lane,synth_cells,24206
 pcl_lane,timed_endpoints,36256
@@ -19,16 +19,16 @@ pcl_top,bench_cycles_per_header,2
 pcl_top,bench_cycles_per_header_after_power_up,2
 pcl_top,bench_cycles_per_header_after_stall,2
 pcl_top,bench_cycles_per_header_two_lanes,4
-pcl_top,cell_area_um2,4299.95
+pcl_top,cell_area_um2,4363.46
 pcl_top,core_area_um2,157766
 pcl_top,die_area_um2,161232
 pcl_top,excepted_endpoints,1434
 pcl_top,exceptions,16
-pcl_top,hold_slack_ns,0.009435
+pcl_top,hold_slack_ns,0.009335
 pcl_top,max_delays_ns,11
 pcl_top,period_ns,1
-pcl_top,power_mw,127.153
-pcl_top,setup_slack_ns,0.034855
-pcl_top,synth_cells,19104
-pcl_top,timed_endpoints,42647
-pcl_top,wire_length_um,281250
+pcl_top,power_mw,127.339
+pcl_top,setup_slack_ns,0.048899
+pcl_top,synth_cells,19112
+pcl_top,timed_endpoints,42663
+pcl_top,wire_length_um,282560
