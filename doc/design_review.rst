@@ -302,7 +302,8 @@ Findings after release 1.0
 --------------------------
 
 Two faults of release 1.0 were shown after it, each with a failing case. Both
-are fixed in the RTL or the UPF and covered as the last column says.
+are fixed in the RTL or the UPF and covered as the last column says. Release
+1.1 carries both fixes (run record *Closing run of the power-on fix*).
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,8 @@ are fixed in the RTL or the UPF and covered as the last column says.
        clearing of such a request for any ``presetn`` asserted before
        ``core_rst_n`` is released. The integration notes require that order
        at power-on.
-     - ``power_on`` (fails without the fix), ``reset-x-sim`` in the same
+     - ``power_on`` (fails without the fix), also on the final netlists in
+       the closing run of release 1.1, and ``reset-x-sim`` in the same
        power-on order
    * - P2
      - A low-power checker or UPF-aware simulator given ``pcl_top.upf`` finds
@@ -340,4 +342,4 @@ are fixed in the RTL or the UPF and covered as the last column says.
      - Port states for the three supplies and a power state table with
        ``ALL_ON`` and ``LANES_SW_OFF`` (VDD on, VDD_SW off).
      - ``make upf-check``, which fails on a table without the off state and
-       on one with VDD off
+       on one with VDD off, and passes in the closing run of release 1.1

@@ -90,9 +90,9 @@ lanes with both SPEFs, one corner a session. ``write_timing_model`` sets the
 SDC's derates aside, so the checks that it writes for the inputs leave out the
 5% OCV on the data path and on both clock paths. That is up to 75 ps at SS,
 where the mean clock arrival over every register of the block, the lanes
-included, is about 554 ps. The SDC also launches inputs from a reference
+included, is about 520 ps in release 1.1. The SDC also launches inputs from a reference
 register, the one nearest the mean arrival, at its latest arrival for setup
-and its earliest for hold, about 14 ps either side of the mean at SS. Each
+and its earliest for hold, about 11 ps either side of the mean at SS. Each
 input's setup and hold check is raised by the slack that these two effects
 take from the input's worst path in the same session. Output arcs are delays,
 and the chip's derates cover them.
@@ -110,13 +110,12 @@ than the view's.
 ``make top-views-check`` times the top's views under a wrapper at SS and FF
 against flat timing of the whole netlist with its SPEF, for each port group.
 The check fails on a missed budget and on a view more than 10 ps optimistic.
-With the views of 46b13f1 written from the third closing attempt's databases
-(run record *Top views on the third attempt's databases*), the worst row was
-3.2 ps optimistic (``apb_outputs`` at SS hold) and the outputs up to 57.0 ps
-pessimistic (``match_outputs`` at SS setup). Part of the remaining difference
-is the driver of the wrapper, which sees the pin as a lumped load and takes
-32.5 ps at ``hdr_valid``, where flat timing with the port net's RC takes
-38.0 ps.
+With the views of release 1.1 (5d76cf2), the worst row is 6.2 ps optimistic
+(``match_outputs`` at SS hold) and the outputs are up to 53.1 ps pessimistic
+(``match_outputs`` at SS setup). Part of the remaining difference is the
+driver of the wrapper, which sees the pin as a lumped load and took
+32.5 ps at ``hdr_valid``, where flat timing with the port net's RC took
+38.0 ps (read on the third closing attempt's views, not on release 1.1's).
 
 Outline and pins
 ----------------
@@ -217,8 +216,8 @@ from the bumps: 2.4% (16.8 mV) at the peak workload, of which 1.9% is the
 top's from the bumps to the lane pins and 0.5% the lane's from its pins. The
 drop in the package and the board above the bumps is not in it. At the peak
 workload the lane and top together drop 1.41% on VDD, 1.37% on VDD_SW and
-1.40% on VSS, and the block takes 127.2 mW in the bench's workload run at TT
-and 126.1 mW at SS (closing run of 46b13f1). SRAM power rests on the kit's abstract models and
+1.40% on VSS, and the block takes 127.3 mW in the bench's workload run at TT
+and 126.2 mW at SS (closing run of release 1.1, 5d76cf2). SRAM power rests on the kit's abstract models and
 is an estimate.
 
 Clocks
@@ -236,18 +235,18 @@ Clocks
    * - ``core_clk``
      - 1.0 ns, 10 ns in scan shift
      - 30 ps, 8 ps
-     - 637.3 to 680.2 ps to the top's registers (mean 653.0 ps over every
+     - 605.4 to 639.8 ps to the top's registers (mean 619.7 ps over every
        sink)
-     - 373.2 to 416.8 ps (mean 394.2 ps)
+     - 356.4 to 397.9 ps (mean 373.7 ps)
    * - ``pclk``
      - 10 ns
      - 300 ps, 8 ps
-     - 403.6 to 425.9 ps (mean 416.9 ps)
-     - 247.8 to 272.7 ps (mean 257.0 ps)
+     - 419.7 to 435.4 ps (mean 427.1 ps)
+     - 257.8 to 276.2 ps (mean 263.8 ps)
 
 The insertion delays come from ``make clock-tree`` on the top's clock-tree
-database with placement parasitics (closing run of 46b13f1). The lane pins see
-core_clk at 393.9 to 414.1 ps at SS, and each lane adds 249.4 ps to the lane's
+database with placement parasitics (closing run of release 1.1, 5d76cf2). The
+lane pins see core_clk at 373.6 to 374.7 ps at SS, and each lane adds 249.4 ps to the lane's
 registers (its view's clock tree path).
 
 Both clock pins are on the south edge, and each drives one large buffer beside

@@ -260,6 +260,6 @@ Bench and sign-off runs that decided something:
   which both levels and every project check passed, and the release 1.0 runs
   and hand-off from the same checkout.
 - :doc:`closure-power-on`: the design with the power-on hold-off and the
-  UPF's power states, built again. The lane passed sign-off with and without
-  ``--release``; the top had not reached sign-off when the record was
-  written.
+  UPF's power states, built again as release 1.1. Both levels passed
+  sign-off with and without ``--release`` once the top's ECO rounds routed the
+  whole die again.

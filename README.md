@@ -9,27 +9,22 @@ TCP-flag and connection-state conditions, and every surviving rule leaves on a
 lane partitions (`pcl_lane`) under one top level (`pcl_top`), with 34 SRAM
 macros. Lanes 2-3 sit on the switched rail VDD_SW.
 
-![pcl_top routed (GDS of release 1.0, 46b13f1): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
+![pcl_top routed (GDS of release 1.1, 5d76cf2): four lanes in a row over the south strip, rule banks at the east end](runs/pictures/top_routed.png)
 
 ## Status
 
-Release 1.0 is commit `46b13f1` (release note *Release 1.0*). One `make
-signoff THREADS=8 RECORD=--record` from a clean checkout of it gave SIGNOFF
-PASS at `pcl_lane` and at `pcl_top` in all four modes, with every project
-check passing (run record *Closing run, fourth attempt*). The figures below
-come from that run.
+Release 1.1 is commit `5d76cf2` (release notes, *Release 1.1*). One `make
+signoff THREADS=8 RECORD=--record` in a clean clone gave SIGNOFF PASS at
+`pcl_lane` and at `pcl_top` in all four modes, with every project check
+passing, and both levels passed again under `--release` (run record *Closing
+run of the power-on fix*). The figures below come from that run.
 
-Two faults of release 1.0 are mended since (design review, P1 and P2). The
-core side of the APB crossing now waits 64 cycles after its reset before it
-takes a request (`7d1c0ca`), so that a request raised by the pclk side from
-its power-on state is never carried out, and the UPF has supply states and a
-power state table (`df9de22`). The testbench run `power_on` fails on release
-1.0 and passes on the mended RTL. The RTL last changed at `7d1c0ca`. The
-closing run of the mended design (run record *Closing run of the power-on
-fix*) gave SIGNOFF PASS at `pcl_lane`, with and without `--release`. Its top
-routed with 0 violations once the ECO rounds routed the whole die again
-(`368ea57`), and the top's sign-off and project checks were running when this
-was written. Until they pass, the mended design is not signed off.
+Release 1.1 mends two faults of release 1.0 (design review, P1 and P2). The
+core side of the APB crossing waits 64 cycles after its reset before it takes
+a request, so that a request raised by the pclk side from its power-on state
+is never carried out, and the UPF has supply states and a power state table.
+The testbench run `power_on` fails on release 1.0 and passes on release 1.1,
+also on the final netlists.
 
 ## Targets and measured results
 
@@ -39,58 +34,57 @@ abstract, typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | 46b13f1 |
-| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | 46b13f1 |
-| setup, `pcl_lane` | slack >= 0 | +27.9 ps | 46b13f1 |
-| hold, `pcl_lane` | slack >= 0 | +10.4 ps | 46b13f1 |
-| setup, `pcl_top` | slack >= 0 | +34.9 ps | 46b13f1 |
-| hold, `pcl_top` | slack >= 0 | +9.4 ps | 46b13f1 |
-| slew, `pcl_top` | Liberty's 0.32 ns | no miss (sign-off's electrical check) | 46b13f1 |
-| flat timing, top with four lane netlists | slack >= 0 | +30.8 ps setup, +5.4 ps hold | 46b13f1 |
-| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | 46b13f1 |
-| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | 46b13f1 |
-| channels between lanes | at most 10 um, no cells | 8.64 um | 46b13f1 |
-| SLVT share | at most 28% of instances | 0% | 46b13f1 |
-| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | 46b13f1 |
-| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | 46b13f1 |
-| lane instances | estimate 26,000 | 24,206 at synthesis with scan | 46b13f1 |
-| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | 46b13f1 |
-| power on the workload, block | none | 127.2 mW at TT, 126.1 mW at SS (estimates) | 46b13f1 |
-| isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | 46b13f1 |
-| UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | 46b13f1 |
-| top views against flat timing | at most 10 ps optimistic | 3.2 ps (APB outputs, SS hold); outputs up to 57.0 ps pessimistic | 46b13f1 |
-| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | 46b13f1 |
-| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | 46b13f1 |
-| no unknown control output after reset | four-state netlist run | pass at both levels | 46b13f1 |
-| mutants, lane | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20) | 46b13f1 |
-| coverage, lane | 90% of lines and branches | 100%, 100% | 46b13f1 |
+| throughput, four lanes | at most 2.0 cycles a header | 2.000 (testbench run `workload`) | 5d76cf2 |
+| throughput, lanes 2-3 isolated | at most 4.0 cycles a header | 4.000 (testbench run `two_lanes`) | 5d76cf2 |
+| setup, `pcl_lane` | slack >= 0 | +27.9 ps | 5d76cf2 |
+| hold, `pcl_lane` | slack >= 0 | +10.4 ps | 5d76cf2 |
+| setup, `pcl_top` | slack >= 0 | +48.9 ps | 5d76cf2 |
+| hold, `pcl_top` | slack >= 0 | +9.3 ps | 5d76cf2 |
+| slew, `pcl_top` | Liberty's 0.32 ns | no miss (sign-off's electrical check) | 5d76cf2 |
+| flat timing, top with four lane netlists | slack >= 0 | +34.8 ps setup, +9.3 ps hold | 5d76cf2 |
+| starting utilization | lane 52%, top 54% | 52.0%, 54.0% | 5d76cf2 |
+| die outline | from the starting utilization | lane 83.808 x 224.640 um, top 365.904 x 440.640 um | 5d76cf2 |
+| channels between lanes | at most 10 um, no cells | 8.64 um | 5d76cf2 |
+| SLVT share | at most 28% of instances | 0% | 5d76cf2 |
+| static IR drop, lane from its M6 pins | 0.5% at peak | 0.36% on VDD, 0.33% on VSS | 5d76cf2 |
+| static IR drop, lane and top together | 2.4% at peak, 3% at 1.25 x peak | VDD 1.41%, VDD_SW 1.37%, VSS 1.40% at peak; 1.77%, 1.71%, 1.75% at 1.25 x peak | 5d76cf2 |
+| lane instances | estimate 26,000 | 24,206 at synthesis with scan | 5d76cf2 |
+| power on the workload, lane | none | 28.6 mW at TT, 27.7 mW at SS (estimates) | 5d76cf2 |
+| power on the workload, block | none | 127.3 mW at TT, 126.2 mW at SS (estimates) | 5d76cf2 |
+| isolation, lanes 2-3 at X | no unknown past a clamp | pass, 196 clamp outputs known, every output equal to the shadow top | 5d76cf2 |
+| UPF against the netlist | clamps straight at the switched lanes' outputs | pass, 196 clamps, nothing between them and the lanes | 5d76cf2 |
+| top views against flat timing | at most 10 ps optimistic | 6.2 ps (match outputs, SS hold); outputs up to 53.1 ps pessimistic | 5d76cf2 |
+| MBIST, final netlists | all 34 SRAMs pass, a planted fault is found | pass | 5d76cf2 |
+| scan shift, final netlists | every chain flushes, clocks 300 ps apart both ways | pass, 8 chains of 2,683 to 2,688 flops | 5d76cf2 |
+| no unknown control output after reset | four-state netlist run | pass at both levels | 5d76cf2 |
+| mutants, lane | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20) | 5d76cf2 |
+| coverage, lane | 90% of lines and branches | 100%, 100% | 5d76cf2 |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface note, design review, integration notes and the
-  release note (`doc/`), the reference model, the RTL of both levels and the
+  release notes (`doc/`), the reference model, the RTL of both levels and the
   testbench.
-- Constraints for all four modes, the UPF, bump map and pin-order tables, and
-  the Tcl flow from synthesis to GDS at both levels, ECO rounds included.
+- Constraints for all four modes, the UPF with its power states, bump map and
+  pin-order tables, and the Tcl flow from synthesis to GDS at both levels, ECO
+  rounds included.
 - SIGNOFF PASS at `pcl_lane` and `pcl_top` in every mode from one clean
-  checkout of `46b13f1`, with and without `--release`.
+  clone, at `5d76cf2`, with and without `--release`.
 - Project checks on that run's netlists, each seen to fail on a deliberately
   broken input: flat timing, IR of both levels together, scan chain tracing,
   scan shift, reset, isolation and MBIST simulations, SLVT share, floorplan
   figures, clock tree, exception endpoints, the UPF check and the comparison
   of the top's views with flat timing.
 - The hand-off set of both levels with its generated manifest
-  (`runs/release-1.0-manifest.txt` is a copy), and the power check at SS
+  (`runs/release-1.1-manifest.txt` is a copy), and the power check at SS
   (`signoff/power_ss/`).
+- The faults P1 and P2 of release 1.0.
 
 Open:
-- The top's layout and sign-off, and the project checks, of the mended
-  design (`b69f6af`). Until they pass, release 1.0 stands with the power-on
-  fault P1 and the UPF without power states (P2).
-- The known limits of release 1.0 (SRAM figures as estimates, no
+- The known limits in the release notes (SRAM figures as estimates, no
   capture-mode timing or ATPG, the surviving lane mutant 101, the pessimism
-  of the top views' outputs) are listed in its release note.
+  of the top views' outputs, no lock against two `make` runs in one build).
 
 ## Using it
 
