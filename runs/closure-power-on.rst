@@ -219,5 +219,12 @@ hold equals sign-off's.
 What was not run
 ----------------
 
-The hand-off and the layout pictures follow from this build (release note,
-Release 1.1). No capture mode was timed or simulated, as in release 1.0.
+``make handoff LANE_RUN=build/signoff/release/pcl_lane
+TOP_RUN=build/signoff/release/pcl_top`` then collected the views in the clone
+at 5d76cf2, and ``make pictures-gds`` drew the routed pictures::
+
+   handoff_manifest: PASS 26 files in build/handoff/MANIFEST, pcl_lane SIGNOFF PASS, pcl_top SIGNOFF PASS
+
+No capture mode was timed or simulated, as in release 1.0. The lane's
+``--release`` run is the one of b69f6af, not repeated on the later commits,
+whose lane files are the same. The worst path of flat setup was not read.
