@@ -170,19 +170,19 @@ the match link.
 Latency and slots
 ~~~~~~~~~~~~~~~~~
 
-Each lane has eight slots in the top's slot table and eight contexts. A slot is
-held from dispatch until the header's last candidate has been checked. At one
-header every 8 cycles, a slot must be freed within 63 cycles of dispatch
-(eight slots of 8 cycles, less the cycle that clears it). At K = 5, with
-four-word lists in every field and ``res_ready`` high, the lane takes at most
-35 cycles from the edge that takes a header to the edge that takes its first
-candidate, and fewer with shorter lists or a smaller K. It needs at most 5
-more to send a four-candidate header, and the top about 10 from the lane's
-pins to the last verdict. In the bench's workload run the longest slot life
-is 57 cycles and the mean 46. An earlier top with a single survivor
-register for each lane, which could take a word only every other cycle,
-reached 69 cycles when a run of many-match headers fell on one lane, and that
-lane then missed its turn.
+Each lane has eight slots in the top's slot table and eight contexts. A slot
+is held from dispatch until the header's last candidate has been checked. At
+one header every 8 cycles, a slot must be freed within 63 cycles of dispatch
+(eight slots of 8 cycles, less the cycle that clears it). With four-word
+lists in every field and ``res_ready`` high, the lane takes at most 36 cycles
+from the edge that takes a header to the edge that takes its first candidate,
+and at most 35 for a header with no more than K candidates, at every K from 3
+to 5. It needs at most 5 more to send a four-candidate header, and the top
+about 10 from the lane's pins to the last verdict. In the bench's workload
+run the longest slot life is 57 cycles and the mean 46. An earlier top with a
+single survivor register for each lane, which could take a word only every
+other cycle, reached 69 cycles when a run of many-match headers fell on one
+lane, and that lane then missed its turn.
 
 Memories
 --------

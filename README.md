@@ -20,11 +20,11 @@ passing, and both levels passed again under `--release` (run record *Closing
 run of the power-on fix*). The figures below come from that run.
 
 Release 1.1 mends two faults of release 1.0 (design review, P1 and P2). The
-core side of the APB crossing waits 64 cycles after its reset before it takes
-a request, so that a request raised by the pclk side from its power-on state
-is never carried out, and the UPF has supply states and a power state table.
-The testbench run `power_on` fails on release 1.0 and passes on release 1.1,
-also on the final netlists.
+core side of the APB crossing holds off after its reset before it takes a
+request (*Molokai-PCL interface*, *Resets*), so that a request raised by the
+pclk side from its power-on state is never carried out, and the UPF has supply
+states and a power state table. The testbench run `power_on` fails on release
+1.0 and passes on release 1.1, also on the final netlists.
 
 ## Targets and measured results
 
