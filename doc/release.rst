@@ -101,6 +101,13 @@ Results
      -
      - at most 6.2 ps optimistic
 
+Flat setup (+34.8 ps) is below the top's sign-off figure (+48.9 ps) because
+its worst path lies inside a lane, from fetcher 1's FIFO read pointer to the
+first-level intersection unit's ``a_below`` register. The top's sign-off reads
+the lanes through their views and does not time that path. The lane's own
+sign-off reads it at the same +34.8 ps, and its worst path there is the
+``res_ready`` input (+27.9 ps).
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -115,8 +122,6 @@ Known limits
 - The top's Liberty views are up to 53.1 ps pessimistic on the outputs at SS
   setup. Their input checks are written at the slews of the SDC's BUFx2
   driver.
-- Flat setup at the top (+34.8 ps) reads 14.1 ps below sign-off's figure
-  with the lanes' views (+48.9 ps). Its worst path was not read.
 - Lane mutant 101 (first-level ``b_valid`` stuck at 1) survives, as in
   release 1.0 (run record *Lane mutant 101*).
 - The Makefile has no lock against two ``make`` runs in one build folder.

@@ -186,13 +186,24 @@ Project checks
    clock_tree: PASS pclk skew up to 18.4 ps, core_clk skew up to 61.0 ps, 4 sessions
    top_views: PASS table: 24 rows, every budget met and no view optimistic by more than 10.0 ps
 
-The reset, floorplan, chain (8 chains of 599 to 602 top flops and 16
-lock-up latches), SLVT (0%), exception and UPF (196 clamps, both power
-states) checks pass as well. The worst row of the views' table is 6.2 ps
-optimistic (match outputs, SS hold), and the outputs are up to 53.1 ps
-pessimistic (match outputs, SS setup). Flat setup (+34.8 ps) reads 14.1 ps below
-sign-off's figure with the lanes' views. Its worst path was not read. Flat
-hold equals sign-off's.
+The reset, floorplan, chain (8 chains of 599 to 602 top flops and 16 lock-up
+latches), SLVT (0%), exception and UPF (196 clamps, both power states) checks
+pass as well. The worst row of the views' table is 6.2 ps optimistic (match
+outputs, SS hold), and the outputs are up to 53.1 ps pessimistic (match
+outputs, SS setup). Flat hold equals sign-off's.
+
+Flat setup (+34.8 ps) reads 14.1 ps below the top's sign-off figure. Its
+report, read after the release from this run's build, shows why. Four of the
+five worst setup paths of func at SS are the same path in each lane, from
+``u_fetcher1/u_fifo/read_ptr[1]`` to ``u_intersect01/a_below`` (+34.8 ps), and
+the fifth ends at ``a_same`` in lane 0 (+43.5 ps). The top's sign-off reads
+the lanes through their Liberty views and does not time a path inside a lane.
+The lane's own sign-off report (func, SS) gives that path the same slack:
+
+::
+
+   flat   u_lane0/u_fetcher1/u_fifo/read_ptr[1] -> u_lane0/u_intersect01/a_below   34.8 slack (MET)
+   lane   u_fetcher1/u_fifo/read_ptr[1] -> u_intersect01/a_below   0.0348 slack (MET)
 
 .. list-table::
    :header-rows: 1
@@ -227,4 +238,4 @@ at 5d76cf2, and ``make pictures-gds`` drew the routed pictures::
 
 No capture mode was timed or simulated, as in release 1.0. The lane's
 ``--release`` run is the one of b69f6af, not repeated on the later commits,
-whose lane files are the same. The worst path of flat setup was not read.
+whose lane files are the same.
